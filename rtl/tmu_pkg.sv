@@ -43,6 +43,11 @@ package tmu_pkg;
   // PARTITION RESULT {tag, argb}
   localparam int PIPE_RES_W     = TAG_W + 32;   // 39
 
+  // RESULT BUFFERING
+  // One credit per beat in flight: a hit returns 17 cycles after its beat is
+  // taken, and one cycle more covers the partition's output register.
+  localparam int RESULT_DEPTH   = 18;
+
   // MISS QUEUE AND FILLS
   localparam int MISS_ENTRIES   = 64;
   localparam int MISS_CREDITS   = 4;      // per partition, at the top's miss input FIFO
