@@ -1,0 +1,85 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked
+concrete cases through it and reported the faults they could show. Each fix below is in the specification, and
+the last column names the test or run that shows it holds. The state of each test is in the README's table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - R1
+     - A 64-texel axis in clamp mode at u = 63.75: the right texel clamps to 63 but took the weight of position
+       64, which decodes as texel 0, giving 0.75 T63 + 0.25 T0. The left edge at u = 0.25 fails alike.
+     - high
+     - Each texel's weight is its own (t - 2 - 4b) after wrap or clamp, in 0 to 4.
+     - Bench run ``edges``: clamped samples within half a texel of every edge, both axes
+   * - R2
+     - The drain frees entry 5 for group G at cycle d, and a lookup at d + 2 still misses G because the tag
+       write lands at d + 3. Its miss allocates a new entry, and G is requested and filled twice.
+     - medium
+     - A miss from a partition in the mask of its key's drain, within the lookup-to-queue window, is dropped. A
+       head that still misses later sends again.
+     - Bench run ``misses``: L1 request count per group. Message model: no deadlock with the window
+   * - R3
+     - Two texel lanes give 2.0 samples per clock on hits against the minimum of 3.99.
+     - medium
+     - ``TEXEL_LANES`` is 4. The first synthesis counts cells at 4 lanes, and the partition grows at 52%
+       utilisation if it is over the estimate.
+     - Bench run ``workload``: figure hit_samples_per_clock. Cell count in the first synthesis record
+   * - R4
+     - Slot 0 streams hits while slot 1 is rewritten. A walk that clears every tag also drops slot 0's lines,
+       and about 256 cycles of refills follow.
+     - low
+     - The walk clears only the tags of the slot being written, by a 128-cycle read-modify-write walk.
+     - Bench run ``config``: slot 1 is rewritten while slot 0 streams, and slot 0's L1 request count does not grow
+   * - R5
+     - With log2 width 11 and clamp, u = 2048.0 does not fit the 11.7 field and arrives as 0, returning texel 0.
+     - low
+     - The clamped range is [0, size - 1/128], and every u from size - 0.5 up filters to the edge texel.
+     - Interface table. Bench run ``edges``: samples at the top of the range on a 2048 texture
+   * - R6
+     - A duplicate entry for group (0, 0) of slot 3 drains at t, the queue and staging are empty, the walk clears
+       set 0 at t + 5 and the fill's tag write lands at t + 6, so the new texture hits on the old texture's data.
+     - high
+     - A configuration waits until every drained fill has been written in its partitions.
+     - Bench run ``config``: a configuration beat right behind a burst of misses. Message model with configuration
+   * - R7
+     - The locked budgets are for functional mode only. In shift mode the functional outputs, and in functional
+       mode ``scan_out``, have no output delay, and ``rst_n`` has no bound.
+     - medium
+     - Every port has a delay in both modes, and ``rst_n`` gets ``set_max_delay -ignore_clock_latency`` and
+       ``set_false_path -hold``.
+     - ``signoff run --early`` on each level in both modes (constrained, sdc)
+   * - R8
+     - With the synchroniser's flops in a chain, shifted data drives the reset, and a 0011 flush clears control
+       flops during shift through any asynchronous clear behind it.
+     - medium
+     - The two synchroniser flops stay out of the chains, and the internal reset is synchronous everywhere.
+     - Scan shift simulation of every chain with 0011. Crossings check with reset entries per mode
+   * - R9
+     - An 8 to 12 um channel gives at most about 250 pin slots on M3, M5 and M7, for 288 pins on each of the
+       north and south edges.
+     - high
+     - The pins sit on M7 at twice the pitch over about 40 um centred on the channel, the bus runs on M7 over the
+       partitions' edges, and the port buffers sit in the channel.
+     - Top floorplan run and the floorplan check of pin sides and layers
+   * - R10
+     - The partition's IR run fed over its whole M5 pins misses the strap segments between the top's M6
+       landings. A 64x28 bank midway between M6 straps 20 um apart drops 14 to 21 mV (2 to 3%).
+     - medium
+     - The partition's IR run feeds only at the top's M6 landing points, and the top's M6 pitch over the SRAM
+       bands is about 5 um.
+     - ``signoff`` ir at both levels with those sources
+   * - R11
+     - 4 x 16.72 + 4 x 14.63 = 125.4 um of a 129 um edge leaves 3.6 um for halos and the pin channels.
+     - medium
+     - Each tag bank is stacked on its data bank, and the four stacks stand as two back-to-back pairs with their
+       pin edges facing logic channels.
+     - Partition floorplan and placement run, its layout picture, and the floorplan check

@@ -1,0 +1,260 @@
+Hawleyite TMU specification
+===========================
+
+The Hawleyite TMU is the texture unit of one shader core. It decodes PVRTC1 4bpp textures and returns
+bilinear-filtered ARGB8888 samples, four per clock, one from each of four identical pipes. Each pipe keeps its
+own block cache. Misses go to the L1 through one shared miss queue, and fills come back through a staging
+memory that broadcasts them to the pipes that asked. The unit is built on ASAP7 at 1.06 GHz (0.9434 ns) with
+the approved cell list, as four hardened ``tmu_pipe`` partitions around the top level ``tmu``.
+
+The ports and everything seen at them are in the interface section (Interface). The decode arithmetic is in
+the section Texture addressing and decode, and the cache and miss protocol in the section Cache protocol. The
+reference model (``model/tmu_ref.py``) follows this text bit for bit.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Name
+   * - Top level, RTL top and sign-off name
+     - ``tmu``
+   * - Partition, hardened once and placed four times
+     - ``tmu_pipe``, instances ``u_pipe0`` (north-west), ``u_pipe1`` (north-east), ``u_pipe2``
+       (south-west), ``u_pipe3`` (south-east)
+   * - Clock
+     - ``clk`` at both levels
+   * - Reset
+     - ``rst_n``, active low. Asynchronous at ``tmu`` and synchronised by two flip-flops, synchronous at
+       ``tmu_pipe``
+   * - Modes
+     - ``func`` (0.9434 ns, ``scan_en`` = 0) and ``shift`` (10 ns, ``scan_en`` = 1)
+   * - Texel lanes per pipe
+     - ``TEXEL_LANES`` = 4
+
+Data flow
+---------
+
+A request beat carries four sample lanes, one for each pipe. The top registers the beat at the port, decodes
+it and reads the descriptor slot of each lane, then sends each sample as a 56-bit packet to its pipe through a
+distribution register next to that partition. A configuration beat instead writes a descriptor slot once the
+unit has drained (see Cache protocol).
+
+Each pipe looks up the one, two or four groups of blocks that its sample's quad needs. On a hit it reads the
+four blocks from its four data banks in the next cycle, decodes the four texels and filters them. On a miss it
+sends the missing group keys to the top, replays the lookup, and meanwhile probes the samples queued behind so
+that their misses go out early. The top merges misses from all pipes in a 64-entry miss queue, requests each
+group once from the L1, stages the fills and sends each one to the pipes that missed it.
+
+Results return to per-pipe result FIFOs at the top, and the beat assembly puts one result beat together for
+each request beat, in request order.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Cycle
+     - Level
+     - Stage
+   * - 1
+     - top
+     - Request register at the port
+   * - 2
+     - top
+     - Op decode, descriptor read, per-pipe packet
+   * - 3
+     - top
+     - Distribution register next to each partition
+   * - 4
+     - pipe
+     - Input register and 8-entry input FIFO, bypassed when empty
+   * - 5
+     - pipe
+     - Address generation: quad origin, wrap or clamp, low-resolution pair, groups, sets and tags
+   * - 6
+     - pipe
+     - Tag read, compare, hit and replay decision
+   * - 7
+     - pipe
+     - Data read of the four banks and the 4:1 crossbar into neighbourhood order
+   * - 8
+     - pipe
+     - Unpack colour A and B of the four blocks, select modulation bits
+   * - 9, 10
+     - pipe
+     - Upscale A and B at each texel's phase, four texel lanes
+   * - 11
+     - pipe
+     - Modulation blend, standard or punch-through
+   * - 12, 13
+     - pipe
+     - Bilinear filter of the quad
+   * - 14
+     - pipe
+     - Output register
+   * - 15, 16
+     - top
+     - Result FIFO, beat assembly and port register
+
+A hit therefore returns 16 cycles after its request beat is taken, against the limit of 18, so two stages are
+spare for timing repair at the boundaries. Every partition port is registered on both sides of the boundary.
+
+The lookup is a one-cycle loop. The tag banks' read data of cycle 6 decides hit or replay, and that decision
+selects the tag-bank address for the next cycle: the next sample's sets on a hit, the same sets or a probe on a
+replay. The loop's budget at the slow corner is the period less the SRAM clock-to-output time (218 ps), its
+setup time (50 ps) and the setup uncertainty (28 ps), which leaves 647 ps for the compare, the decision and the
+address select.
+
+A quad never needs a second bank cycle. With tx0 and tx1 the quad's texel columns after wrap or clamp, the
+low-resolution pair is b = floor((tx0 - 2) / 4) and b + 1, and both texels take their weights from that pair.
+The four blocks of a quad are therefore one 2x2 block neighbourhood, one block in each parity bank. The case
+of a quad spanning 3x3 blocks is the one in which the far block's weight is zero, and it is served in one
+cycle. With four texel lanes a pipe finishes one sample per clock, so the unit sustains four samples per clock
+on hits.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 12 24
+
+   * - Use
+     - Macro
+     - Per partition
+     - Top
+     - Organisation
+   * - Block data, one bank per block x/y parity
+     - fakeram7_128x64
+     - 4
+     - 0
+     - {way, set} by one 64-bit block
+   * - Tags, the same in all four banks
+     - fakeram7_64x28
+     - 4
+     - 0
+     - set by two ways of {valid, tag[12:0]}
+   * - Fill staging, used ping-pong
+     - fakeram7_64x256
+     - 0
+     - 2
+     - fill id by one group
+
+That makes 34 macros. Each sits behind a wrapper (``tmu_sram_data``, ``tmu_sram_tag``, ``tmu_sram_stage``).
+The kit ships no simulation model for them, so the repository has its own (``sim/``). Their timing views are
+typical only, and every figure that rests on them is an estimate.
+
+A line of the cache is one Morton-ordered 2x2 group of blocks, held at one (set, way) in all four data banks,
+one block per parity bank. With gx and gy the block coordinates divided by 2, the set is {gy[2:0], gx[2:0]} and
+the cache tag is {slot, gy[7:3], gx[7:3]}. The four tag banks hold the same tags so that the one, two or four
+groups of a quad, which always lie in different sets, are looked up in one cycle.
+
+Clocks and constraints
+----------------------
+
+One functional clock, ``clk``, runs at 0.9434 ns. Shift mode uses the same pin at 10 ns, and capture is timed
+by functional mode. Both modes use 28 ps of setup and 8 ps of hold uncertainty and 5% early and late derates
+on cells and nets, at the slow corner (SS, 0.63 V, 100 C) for setup and at both the slow and the fast corner
+for hold.
+
+Top-level port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``req_valid``, ``req_data``, ``res_ready``
+     - 380 ps
+     -
+   * - ``req_ready``, ``res_valid``, ``res_data``
+     -
+     - 400 ps
+   * - ``l1_req_ready``, ``fill_valid``, ``fill_id``, ``fill_data``
+     - 500 ps
+     -
+   * - ``l1_req_valid``, ``l1_req_data``
+     -
+     - 500 ps
+   * - ``pt_in``
+     - 470 ps
+     -
+   * - ``pt_out``
+     -
+     - 470 ps
+
+The two ready signals travel with the shader side they belong to, so ``req_ready`` has the result budget and
+``res_ready`` the request budget. Minimum delays are 0. In shift mode and on the scan ports, which the
+specification's limits leave to us, every port gets a delay too, since a port with none would be an
+unconstrained endpoint. ``rst_n`` is asynchronous: it is bounded by ``set_max_delay -ignore_clock_latency``
+and its hold check is removed with ``set_false_path -hold``. The partition's own port budgets are derived in
+the section Partition port budgets.
+
+Reset
+-----
+
+``rst_n`` is synchronised by two flip-flops, which are the only ones with an asynchronous reset and the only
+ones outside the scan chains. The synchronised reset is distributed through registers and is synchronous
+everywhere else, so scan shifting never disturbs it. Reset clears every control register. Datapath registers
+and the pass-through stages have no reset, and the pass-through keeps passing data during reset.
+
+Test and clock gating
+---------------------
+
+Every flip-flop except the two of the reset synchroniser is a scan flip-flop. Each partition has four chains,
+and the top has four of its own, stitched by location after placement. Each partition gates the clock of its
+pipeline registers with one integrated clock gate whose test enable is ``scan_en``, and opens it only while
+the partition has work. The top's registers, the partitions' boundary registers and the pass-through stages
+are never gated.
+
+Floorplan
+---------
+
+The die is a 1.2:1 rectangle, wider than tall. The spine runs west to east through the middle, and the four
+partitions sit 2x2 around it, the north pair in R0 and the south pair mirrored about the x axis (MX), each with
+its pins on the edge facing the spine. A plain channel of at most 12 um separates the west and east columns.
+
+- West end of the spine: request register, descriptor slots, distribution and result assembly, next to the
+  shader ports on the west edge.
+- East end of the spine: miss queue, the L1 ports on the east edge, and both staging SRAMs side by side. The
+  fill broadcast runs west along the spine.
+- The pass-through pins are on M7 at twice the track pitch, spread over about 40 um of the north and south
+  edges centred on the channel, since 288 pins do not fit the channel's own width. Both register stages sit
+  where the channel crosses the spine.
+
+Inside a partition each tag bank is stacked on its data bank (16.72 x 27.6 um). The four stacks stand in a band
+along the edge away from the spine, as two back-to-back pairs, so that every pin edge faces a logic channel of
+about 14 um between the pairs and 7 um at each side. The read datapath flows from the band towards the spine
+edge. The band is 4 x 16.72 + 14 + 2 x 7 = 94.9 um wide.
+
+Partitions route M1 to M5. The top routes M1 to M7, over the partitions too, and M8 and M9 carry power.
+
+Power grid and IR drop
+----------------------
+
+Static IR drop is at most 3% per rail, shared as 1.0% inside a partition and 2.0% at the top, since the drops
+of the two levels add. A partition has M1 and M2 rails and M5 straps, with its supply pins on M5. The top has M6
+and M7 straps, which also land on the partitions' M5 straps at about 5 um pitch over the SRAM bands, and an M8
+and M9 mesh. The partition's own analysis feeds its M5 straps only at the top's M6 landing points, so the drop
+along the M5 segments between them is counted in the partition's share.
+
+The SRAM powers for the analysis are estimates at full clock: 3 mW per 128x64, 1.5 mW per 64x28 and 6 mW per
+64x256.
+
+Approved cells
+--------------
+
+First-lot yield data withdrew several cell classes. ``scripts/cell_list.tcl`` derives the approved list from the
+installed Liberty at build time, and synthesis and every repair step use it. It removes fractional-drive logic
+cells (fillers stay), AOI and OAI cells with any three-input group, the dedicated delay cells, and SLVT
+sequential and clock cells. ``scripts/cell_audit.tcl`` holds every netlist to the list and reports the SLVT share
+of instances per level, which must stay at or below 28%. Hold repair uses buffers and must stay under 10% of
+cell area.
