@@ -73,43 +73,51 @@ Pipeline and latency
      - Distribution register next to each partition
    * - 4
      - pipe
-     - Input register and 8-entry input FIFO, bypassed when empty
+     - Input register, and the input FIFO, bypassed when empty
    * - 5
      - pipe
      - Address generation: quad origin, wrap or clamp, low-resolution pair, groups, sets and tags
    * - 6
      - pipe
-     - Tag read, compare, hit and replay decision
+     - Lookup register, whose sets address the four tag banks
    * - 7
      - pipe
-     - Data read of the four banks and the 4:1 crossbar into neighbourhood order
+     - Tag compare, hit and replay decision, data read of the four banks at the hit ways
    * - 8
      - pipe
-     - Unpack colour A and B of the four blocks, select modulation bits
-   * - 9, 10
+     - 4:1 block crossbar into neighbourhood order, datapath input register
+   * - 9
      - pipe
-     - Upscale A and B at each texel's phase, four texel lanes
-   * - 11
+     - Unpack colour A and B of the four blocks, modulation bits, horizontal upscale
+   * - 10
      - pipe
-     - Modulation blend, standard or punch-through
-   * - 12, 13
+     - Vertical upscale, four texel lanes
+   * - 11, 12
+     - pipe
+     - Modulation blend, standard or punch-through, and conversion to 8 bits
+   * - 13, 14
      - pipe
      - Bilinear filter of the quad
-   * - 14
+   * - 15
      - pipe
      - Output register
-   * - 15, 16
+   * - 16, 17
      - top
-     - Result FIFO, beat assembly and port register
+     - Result register and FIFO, beat assembly and port register
 
-A hit therefore returns 16 cycles after its request beat is taken, against the limit of 18, so two stages are
-spare for timing repair at the boundaries. Every partition port is registered on both sides of the boundary.
+A hit therefore returns 17 cycles after its request beat is taken, against the limit of 18. The plan had 16: the
+extra cycle is the lookup register ahead of the tag read, which keeps address generation out of the lookup
+loop. Every partition port is registered on both sides of the boundary.
 
-The lookup is a one-cycle loop. The tag banks' read data of cycle 6 decides hit or replay, and that decision
-selects the tag-bank address for the next cycle: the next sample's sets on a hit, the same sets or a probe on a
-replay. The loop's budget at the slow corner is the period less the SRAM clock-to-output time (218 ps), its
-setup time (50 ps) and the setup uncertainty (28 ps), which leaves 647 ps for the compare, the decision and the
-address select.
+The lookup's hit and replay decision closes in one cycle. The tag banks' read data is compared on both ways of
+each bank, and the hit, an AND over the four banks, goes to flip-flops only: the lookup register's select, the
+probe and miss flags. The tag-bank address of the next cycle never depends on the compare of the same cycle.
+After a head's first compare the next sample's sets are read whatever the outcome, so streaming hits keep one
+sample per clock, and a miss turns that read into the first probe. The path from the tag banks' clock-to-output
+(218 ps) through the compare into the flip-flops, and the fill's path from the tag read to the tag write data,
+are the tightest in the partition. The period less the SRAM's clock-to-output time and the 28 ps of setup
+uncertainty leaves 697 ps for the compare and the flip-flop's setup, and 647 ps for the fill's new tag word,
+which also meets the SRAM's 50 ps setup.
 
 A quad never needs a second bank cycle. With tx0 and tx1 the quad's texel columns after wrap or clamp, the
 low-resolution pair is b = floor((tx0 - 2) / 4) and b + 1, and both texels take their weights from that pair.

@@ -1,0 +1,112 @@
+include = "signoff/tmu.limits.toml"
+name = "tmu"
+design = "design.json"
+
+# The partition's views; a run before they exist points this at an empty folder with -D
+[vars]
+pipe_views = "build/tmu_pipe/results/asap7/tmu_pipe/base"
+
+[files]
+synth = "build/tmu/results/asap7/tmu/base/1_2_yosys.v"
+odb = "build/tmu/results/asap7/tmu/base/6_final.odb"
+gds = "build/tmu/results/asap7/tmu/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "tmu_pipe"
+lef = "$pipe_views/tmu_pipe.lef"
+gds = "$pipe_views/6_final.gds"
+lib = { slow = "$pipe_views/tmu_pipe_slow.lib", typical = "$pipe_views/tmu_pipe_typ.lib", fast = "$pipe_views/tmu_pipe_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tmu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmu_shift.sdc"]
+
+# PORT BUDGETS THAT THE LIMITS LEAVE TO US
+# Every port is driven by a BUFx4 and loaded by 4 fF in both modes. In shift mode the functional
+# ports keep their functional budgets. scan_in and scan_out have 500 ps in func and 2 ns in shift,
+# scan_en 100 ps in both.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["req_valid", "req_data*", "res_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["req_ready", "res_valid", "res_data*"]
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["l1_req_ready", "fill_valid", "fill_id*", "fill_data*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["l1_req_valid", "l1_req_data*"]
+modes = ["shift"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["pt_in*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["pt_out*"]
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones at the floorplan and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous reset, taken only by the two flops of the synchroniser, which stay out of the chains in every mode"
