@@ -14,6 +14,11 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
 
+# The top's staging memory, needed only by the bench, which runs the whole TMU
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tmu_pipe_func.sdc"]

@@ -1,0 +1,105 @@
+# TOP LEVEL TMU FLOW
+# Synthesis, floorplan and placement of tmu through OpenROAD-flow-scripts, with the four tmu_pipe
+# partitions as hardened blocks. A stage reruns only when the content of its inputs changes: each
+# has a stamp holding the hash of its inputs, and the stamp is rewritten only when that hash moves.
+# Run from the repository root, because the SDC files source each other by relative path.
+
+TOP_BUILD   ?= $(CURDIR)/build/tmu
+TOP_CORES   := 4
+TOP_VT      := LVT RVT SLVT
+PIPE_BASE   := $(CURDIR)/build/tmu_pipe/results/asap7/tmu_pipe/base
+PIPE_VIEWS  ?= $(PIPE_BASE)
+TOP_RESULTS  = $(TOP_BUILD)/results/asap7/tmu/base
+TOP_REPORTS  = $(TOP_BUILD)/reports/asap7/tmu/base
+TOP_LOGS     = $(TOP_BUILD)/logs/asap7/tmu/base
+TOP_STAMPS   = $(TOP_BUILD)/stamps
+TOP_CELLS    = $(TOP_BUILD)/cells
+
+# The partitions' RTL and their SRAM wrappers stay out, because tmu_pipe is a black box here.
+TOP_PIPE_RTL = $(wildcard rtl/tmu_pipe*.sv) rtl/tmu_sram_data.sv rtl/tmu_sram_tag.sv rtl/tmu_clock_gate.sv
+TOP_VERILOG ?= $(abspath $(filter-out $(TOP_PIPE_RTL),$(wildcard rtl/*.sv)))
+TOP_SDC      = $(wildcard constraints/tmu_[bfs]*.sdc)
+TOP_VIEWS    = $(PIPE_VIEWS)/tmu_pipe.lef $(PIPE_VIEWS)/tmu_pipe_slow.lib $(PIPE_VIEWS)/tmu_pipe_fast.lib
+
+# The platform sets its own DONT_USE_CELLS, so the approved list must come in on the command line.
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/tmu/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES) \
+  PIPE_VIEWS=$(PIPE_VIEWS) TOP_VERILOG="$(TOP_VERILOG)" \
+  DONT_USE_CELLS="$$(tr '\n' ' ' < $(TOP_CELLS)/dont_use_cells.txt)"
+
+# $(1) stage, $(2) input files, $(3) settings that count as inputs
+define top_stamp
+$(TOP_STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ openroad -version; yosys -V; echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top: $(1) inputs changed"; fi
+endef
+
+.PHONY: FORCE top-synth top-synth-blackbox top-floorplan top-place top-picture
+FORCE:
+
+# SYNTHESIS, SCAN-FREE NETLIST AND CELL AUDIT
+$(eval $(call top_stamp,synth,$(TOP_VERILOG) $(TOP_SDC) $(TOP_VIEWS) flow/tmu/config.mk scripts/cell_list.tcl,$(PIPE_VIEWS) $(TOP_VT)))
+
+# With the partition flow in the same make, its views are brought up to date first.
+ifeq ($(PIPE_VIEWS),$(PIPE_BASE))
+$(TOP_STAMPS)/synth.sha: pipe-views
+endif
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
+	tclsh scripts/cell_list.tcl $(TOP_CELLS) $(TOP_VT)
+	rm -f $(TOP_RESULTS)/1_*
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	tclsh scripts/cell_audit.tcl $(TOP_CELLS) $(TOP_RESULTS)/1_2_yosys.v | tee $(TOP_LOGS)/1_4_cell_audit.log
+
+$(TOP_RESULTS)/1_synth.sdc: $(TOP_RESULTS)/1_synth.odb
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+
+# SYNTHESIS WITH THE PARTITIONS AS BLACK BOXES
+# For early sign-off in CI, where the partition runs only through global placement and has no views.
+TOP_BLACKBOX_BUILD = $(TOP_BUILD)/blackbox
+TOP_BLACKBOX_NETLIST = $(TOP_BLACKBOX_BUILD)/results/asap7/tmu/base/1_2_yosys.v
+TOP_BLACKBOX_VERILOG ?= $(abspath $(wildcard rtl/*.sv))
+$(eval $(call top_stamp,blackbox,$(TOP_BLACKBOX_VERILOG) $(TOP_SDC) flow/tmu/config.mk flow/tmu/blackbox.tcl scripts/cell_list.tcl,$(TOP_VT)))
+
+$(TOP_BLACKBOX_NETLIST): $(TOP_STAMPS)/blackbox.sha
+	tclsh scripts/cell_list.tcl $(TOP_CELLS) $(TOP_VT)
+	rm -f $(TOP_BLACKBOX_BUILD)/results/asap7/tmu/base/1_*
+	$(TOP_ORFS) WORK_HOME=$(TOP_BLACKBOX_BUILD) TOP_BLACKBOX=1 TOP_VERILOG="$(TOP_BLACKBOX_VERILOG)" \
+	  do-yosys-canonicalize do-yosys
+
+top-synth-blackbox: $(TOP_BLACKBOX_NETLIST)
+
+# FLOORPLAN, SCAN FLOPS, MACROS, TAPS, GRID AND PINS
+TOP_FLOORPLAN_TCL = $(addprefix flow/tmu/,floorplan.tcl scan.tcl macros.tcl pdn.tcl pins.tcl) flow/common/dont_use.tcl
+$(eval $(call top_stamp,floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOORPLAN_TCL) flow/tmu/config.mk))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/2_floorplan.sdc: $(TOP_RESULTS)/2_floorplan.odb
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+# Global placement with port buffers, repair_design, detailed placement, then setup repair.
+$(eval $(call top_stamp,place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc flow/tmu/config.mk flow/common/dont_use.tcl))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha
+	$(TOP_ORFS) do-place do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $@
+
+# The report is the slow corner's, with scan flops, derates and uncertainty in.
+$(TOP_REPORTS)/3_place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/tmu/report_place.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tmu/report_place.tcl RUN_LOG_NAME_STEM=3_7_place_report
+	tclsh scripts/cell_audit.tcl $(TOP_CELLS) $(TOP_RESULTS)/3_place.odb | tee $(TOP_LOGS)/3_8_cell_audit.log
+
+top-place: $(TOP_REPORTS)/3_place_timing.rpt
+
+# PLACEMENT PICTURE
+# The GUI draws offscreen, and a palette of 32 colours keeps the picture small.
+top-picture: $(TOP_RESULTS)/3_place.odb
+	TOP_PICTURE_DB=$< TOP_PICTURE=$(TOP_REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit flow/tmu/picture.tcl
+	convert $(TOP_REPORTS)/3_place.png -colors 32 runs/tmu_place.png
