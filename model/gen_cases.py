@@ -86,7 +86,7 @@ class Case:
     def word(self, kind, aux=0, payload=0):
         self.words.append((kind << 248) | (aux << 192) | payload)
 
-    def configure(self, slot, descriptor, junk=False):
+    def configure(self, slot, descriptor, junk=False, back=False):
         assert descriptor.legal()
         addresses = {ref.group_address(descriptor, gx, gy)
                      for gx in range(descriptor.width >> 3) for gy in range(descriptor.height >> 3)}
@@ -95,7 +95,7 @@ class Case:
         self.ranges.append(addresses)
         noise = self.random.getrandbits(192) if junk else 0
         req_data = ref.pack_config(slot, descriptor, noise)
-        self.word(ref.KIND_BEAT, 0, req_data)
+        self.word(ref.KIND_BEAT, 2 * int(back), req_data)
         assert self.tmu.beat(req_data) is None
         self.generation[slot] += 1
         self.beats += 1
@@ -103,9 +103,9 @@ class Case:
         self.idle_points.append(self.beats)
         self.stats["config"] += 1
 
-    def beat(self, lanes, isolated=False, tags=None):
+    def beat(self, lanes, isolated=False, tags=None, back=False):
         """lanes: four of (slot, u, v) for a sample, None for an idle lane, or an int op for a lane
-        that must come back empty."""
+        that must come back empty. back sends the beat with no valid gap before it."""
         tags = tags or [self.random.getrandbits(7) for _ in range(4)]
         packed = []
         for spec, tag in zip(lanes, tags):
@@ -119,7 +119,7 @@ class Case:
         req_data = ref.pack_beat(packed)
         assert not ref.is_config_beat(req_data)
         result = self.tmu.beat(req_data)
-        self.word(ref.KIND_BEAT, int(isolated), req_data)
+        self.word(ref.KIND_BEAT, int(isolated) | 2 * int(back), req_data)
         self.word(ref.KIND_RESULT, 0, result)
         self._record(self.beats, self.tmu.last)
         self.beats += 1
@@ -171,6 +171,15 @@ class Case:
     def count_exact(self, address, requests):
         self.word(ref.KIND_COUNT, requests, address)
         self.checks += 1
+
+    def count_now(self, address, requests):
+        """Checked at once, with earlier results still outstanding."""
+        self.word(ref.KIND_PROBE, requests, address)
+        self.checks += 1
+
+    def hold(self, cycles):
+        """The L1 answers nothing for this many cycles."""
+        self.word(ref.KIND_HOLD, cycles)
 
     def used_since(self, beat):
         return [a for a, (b, _, _) in self.first_use.items() if b >= beat]
@@ -450,6 +459,26 @@ def case_misses():
     # the earlier groups were not touched again, so their counts stay at one
     case.count(rng.sample(merged, 8) + rng.sample(streamed, 8))
     case.count([ref.group_address(large, 200, 200)])
+
+    # probes: while a head waits for its fill, the groups of the samples queued behind it in the
+    # same pipe are requested too, long before the head could complete
+    probed = ref.Descriptor(0x98000, 6, 6, False, False)
+    case.configure(4, probed)
+    for pipe in range(4):
+        case.idle()
+        case.hold(150)
+        addresses = []
+        for k in range(4):
+            lanes = [None] * 4
+            lanes[pipe] = region_sample(rng, 4, probed, (2 * k, 2 * k), (2 * pipe, 2 * pipe), groups=1)
+            for entry in case.beat(lanes, back=True):
+                addresses += entry.addresses
+        case.gap(48)
+        for address in addresses:
+            case.count_now(address, 1)
+        case.wait()
+        for address in addresses:
+            case.count_exact(address, 1)
     case.end()
     return case
 
@@ -514,6 +543,22 @@ def case_config():
         case.beat(lanes)
     case.wait()
     case.count(first_streamed[:4])
+
+    # a configuration right behind a sample that misses in one pipe alone must wait for that pipe,
+    # or the old texture's fill lands in set 0 after the walk has passed it
+    for pipe in range(4):
+        before = ref.Descriptor(0x500000 + 0x2000 * pipe, 5, 5, False, False)
+        after = ref.Descriptor(0x510000 + 0x2000 * pipe, 5, 5, False, False)
+        case.configure(3, before)
+        case.idle()
+        lanes = [None] * 4
+        lanes[pipe] = region_sample(rng, 3, before, (0, 0), (0, 0), groups=1)
+        case.beat(lanes, back=True)
+        case.configure(3, after, back=True)
+        case.beat(lanes)
+        case.wait()
+        case.count_exact(ref.group_address(before, 0, 0), 1)
+        case.count_exact(ref.group_address(after, 0, 0), 1)
     case.end()
     return case
 
@@ -568,6 +613,23 @@ def case_reset():
     case.wait()
     case.count([0, ref.group_address(second, 0, 0)])
     traffic(6, {6: ref.RESET_DESCRIPTOR, 1: ref.RESET_DESCRIPTOR})
+
+    # a reset while misses of group (0, 0) of four slots wait for held fills; after it the same
+    # slots read group (0, 0) of the reset texture, which has the same keys, so no queue entry
+    # may survive the reset
+    case.wait()
+    textures = {0: first, 3: second, 5: ref.Descriptor(0x730000, 6, 6, False, False),
+                7: ref.Descriptor(0x740000, 6, 6, True, True)}
+    for slot, d in textures.items():
+        case.configure(slot, d)
+    case.idle()
+    case.hold(100)
+    case.beat([region_sample(rng, slot, d, (0, 0), (0, 0), groups=1) for slot, d in textures.items()], back=True)
+    case.gap(24)
+    case.reset(6)
+    case.beat([(slot, 64 + rng.randrange(8) * 1024, 64 + rng.randrange(8) * 1024) for slot in textures])
+    case.wait()
+    case.count_exact(0, len(textures))
     case.end()
     return case
 

@@ -1,13 +1,13 @@
 module tmu_tb;
 
-  localparam int WORDS        = 16384;
-  localparam int HANG_CYCLES  = 5000;
-  localparam int ERROR_LIMIT  = 10;
-  localparam int DRAIN_CYCLES = 64;
-  localparam int WALK_CYCLES  = 64;
-  localparam int START_RESET  = 8;
-  localparam real RATE_LIMIT   = 3.99;   // the specification's hit throughput, samples per clock
-  localparam int LATENCY_LIMIT = 18;     // the specification's hit latency, cycles
+  localparam int  WORDS         = 16384;
+  localparam int  HANG_CYCLES   = 5000;
+  localparam int  ERROR_LIMIT   = 10;
+  localparam int  DRAIN_CYCLES  = 64;
+  localparam int  WALK_CYCLES   = 64;
+  localparam int  START_RESET   = 8;
+  localparam real RATE_LIMIT    = 3.99;   // the specification's hit throughput, samples per clock
+  localparam int  LATENCY_LIMIT = 18;     // the specification's hit latency, cycles
 
   localparam logic [7:0] KIND_BEAT   = 8'h01;
   localparam logic [7:0] KIND_RESULT = 8'h02;
@@ -246,7 +246,7 @@ module tmu_tb;
       return 1'b0;
     end
 
-    // Each result word answers the beat before it.
+    // Result word of each beat
     open_beat = -1;
     for (int i = 0; i < word_count; i++) begin
       case (words[i][255:248])
@@ -315,7 +315,7 @@ module tmu_tb;
     if (offer.isolated)
       wait_results();
 
-    // Valid gaps carry random data.
+    // Valid gaps with random data
     if (!offer.isolated && !back_to_back && !window_open && !no_gap_once)
       while (int'(drive_draw() % 100) < stall_percent) begin
         req_valid = 1'b0;

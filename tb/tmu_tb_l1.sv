@@ -43,6 +43,7 @@ module tmu_tb_l1 (
   bit          unused_id_sent = 1'b0;
   bit          repeat_sent = 1'b0;
   bit          repeat_due = 1'b0;
+  bit          waiting_sent = 1'b0;
   logic [5:0]  repeat_id = '0;
   int          guard = 0;
   longint      cycle = 0;
@@ -216,7 +217,7 @@ module tmu_tb_l1 (
     fill_data = draw_wide();
     sent = 1'b0;
 
-    // Stray fills, for an id never issued and for one that has just been filled
+    // Stray fills, for an id never issued, one that has just been filled and one still waiting
     if (!unused_id_sent && rst_n && (requests >= stray_after || cycle > 3000)) begin
       stray = unused_id();
       if (stray >= 0) begin
@@ -232,6 +233,14 @@ module tmu_tb_l1 (
       fill_id = repeat_id;
       repeat_due = 1'b0;
       repeat_sent = 1'b1;
+      stray_fills++;
+      guard = GUARD_CYCLES;
+      sent = 1'b1;
+    end else if (repeat_sent && !waiting_sent && rst_n && guard == 0 && l1_req_valid) begin
+      // The id on the request port is allocated but not yet issued, and the request is held back meanwhile.
+      fill_valid = 1'b1;
+      fill_id = l1_req_data[63:58];
+      waiting_sent = 1'b1;
       stray_fills++;
       guard = GUARD_CYCLES;
       sent = 1'b1;

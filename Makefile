@@ -1,0 +1,51 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include flow/pipe.mk
+include flow/top.mk
+
+.PHONY: help model cases bench bench-standalone mutants coverage early ci signoff signoff-pipe signoff-top
+
+help:
+	@echo "make ci          what CI runs (bench, early sign-off, the partition flow through global placement)"
+	@echo "make bench       signoff --only lock,design,bench at both levels"
+	@echo "make model       the two Murphi protocol models (outside CI)"
+	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make pipe-place  tmu_pipe through placement; make top-place for tmu"
+	@echo "make signoff     every level from a clean checkout, then signoff"
+
+# PROTOCOL MODELS
+model:
+	bash model/murphi/run_models.sh build/model
+
+# TEST CASES FROM THE REFERENCE MODEL
+cases:
+	python3 model/tmu_ref.py --selftest
+	python3 model/gen_cases.py
+
+# BENCH THROUGH SIGNOFF
+bench:
+	signoff run signoff/tmu.toml --only lock,design,bench --out build/signoff/tmu.bench
+	signoff run signoff/tmu_pipe.toml --only lock,design,bench --out build/signoff/tmu_pipe.bench
+
+# The same bench built by hand, for debugging a run
+BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+bench-standalone:
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tmu_tb \
+	  -Mdir build/bench -o tmu_tb sim/*.sv $(BENCH_FILES)
+	python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	  while read -r args; do echo "== $$args"; build/bench/tmu_tb $$args +period_ns=0.9434 | tail -3; done
+
+mutants:
+	signoff run signoff/tmu.toml --only lock,design,bench,mutants --out build/signoff/tmu.mutants
+
+early:
+	signoff run signoff/tmu_pipe.toml --early $(PIPE_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/tmu.toml --early $(TOP_RESULTS)/3_place.odb
+
+ci:
+	bash .ci/run
