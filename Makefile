@@ -20,6 +20,7 @@ help:
 
 # PROTOCOL MODELS
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	bash model/murphi/run_models.sh build/model
 
 # TEST CASES FROM THE REFERENCE MODEL

@@ -342,8 +342,8 @@ that key from a partition in that mask
 
 The window is four cycles long at the input register, exactly the stale range Fp to Fp+3, and it leaves five
 cycles of margin (Fp+4 to Fp+8) before the first fresh miss of a head. A window reaching Fp+9 could drop a fresh
-miss of a head and hang it. A shorter one lets a stale miss allocate a second request. Both limits were confirmed
-with the lookup model (see Model check). The window sits at the top because only the top
+miss of a head and hang it. A shorter one lets a stale miss allocate a second request. The lookup model confirms
+the lower limit exactly and the upper one within a cycle (see Model check). The window sits at the top because only the top
 sees which partitions a fill went to. A dropped miss is safe because the partition it came from receives the fill
 after the lookup that produced the miss, and the fill write clears the head's flags for that key. A dropped miss
 still returns its credit.
@@ -516,7 +516,7 @@ An L1 request count for a group can be checked exactly when its outcome cannot d
 Model check
 -----------
 
-We checked the protocol in Murphi before writing its RTL. ``make model`` runs ``model/murphi/run_models.sh``, which
+We check the protocol with two Murphi models. ``make model`` runs ``model/murphi/run_models.sh``, which
 generates each verifier with rumur, compiles it with ``gcc -O2 -mcx16``, runs it on two threads and fails if rumur
 is missing, a property fails or a run takes longer than 5 minutes.
 
@@ -531,16 +531,16 @@ is missing, a property fails or a run takes longer than 5 minutes.
    * - ``tmu_messages``
      - 2 partitions, 2 groups, 2 samples each, 2 entries, 2 credits, reset, configuration, stray fill
      - 6,965,152
-     - 142 s
+     - 139 s
    * - ``tmu_pipe_lookup``
      - 2 partitions, 1 set of 2 ways, 3 groups, 3 and 2 samples, 2 probe positions, 3 credits, 2 entries;
-       misses sent in the compare cycle
-     - 889,704
-     - 167 s
-   * - ``tmu_pipe_lookup`` registered
-     - the same, misses sent one cycle after the compare
-     - 1,070,822
-     - 205 s
+       misses sent one cycle after their compare, as in the partition RTL
+     - 1,171,108
+     - 232 s
+   * - ``tmu_pipe_lookup`` compare cycle
+     - the same, misses sent in the compare cycle
+     - 988,763
+     - 222 s
 
 The times were measured on the project machine with two threads. The lookup runs spend most of their time proving
 the liveness property.
@@ -569,6 +569,8 @@ message that a state does not expect is an error.
 What they leave out
 ~~~~~~~~~~~~~~~~~~~
 
+- The lookup model follows the partition RTL where the protocol allows a choice: the read of a cycle never depends
+  on that cycle's compare, head misses leave from the registered flags and hints one cycle after their probe.
 - The lookup model has one set, so each sample needs one group. The per-group sent flags and the order in which a
   head sends up to four groups are not exercised, and a probe reaches two positions instead of seven.
 - The lookup model has no walks, reset or configuration. The message model covers them.
@@ -577,7 +579,7 @@ What they leave out
 - The message model has two groups in one set, so no group is ever evicted. Its queue decision is one step (no
   Q1 and Q2), and the drop window is represented by its effect: a miss sent while a fill of its key to the same
   partition is on its way, or waiting in a FIFO when that fill leaves the drain, is stale. The lookup model checks
-  that the four-cycle window at the input register implements exactly this.
+  the four-cycle window at the input register itself.
 - Both models have 2 queue entries, 2 or 3 credits and a few samples per partition. Larger sizes ran past the
   5-minute limit (a message model with three groups reached 35 million states).
 
@@ -587,6 +589,8 @@ What we had to decide
 Writing the models forced these rules, which are now part of the sections above:
 
 - what the lookup compares in a cycle whose tag read went to a fill (nothing), and that it repeats the same read;
+- that the next lookup read does not wait for the hit, so that the hit decision goes only to registers (taken over
+  from the partition RTL, at the cost of one cycle after a replay that hits);
 - one pass of probes per head, starting after its first missing compare;
 - a victim is an invalid way first, which the plan does not state, so that a slot cleared by a walk refills
   without evicting the other slots' groups;
@@ -600,10 +604,9 @@ Writing the models forced these rules, which are now part of the sections above:
 - an entry becomes issued when its request is transferred, and only an issued entry accepts a fill;
 - answers of the L1 to requests made before a reset must arrive before the first request after it.
 
-The message model also showed that ``busy`` is not needed for correctness when every partition is idle: each miss
-or hint is for a group that a sample still in the partition needs, so an idle partition has no fill on its way.
-The configuration controller still waits for ``busy`` low, as a guard that does not depend on that argument and for
-the fill in the unit's output registers.
+The message model also showed that the ``busy`` condition is not needed for correctness: with every partition
+idle, no fill is on its way, because each miss or hint is for a group that a sample still in its partition needs.
+The configuration controller still waits for ``busy`` low, as a guard that does not depend on that argument.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -629,11 +632,10 @@ removal below gave a counterexample, and each counterexample is a scenario that 
        hinted. B's fill reaches partition 0 just as that sample becomes the head, whose compare still misses B.
        Bench: beat 1 with lane 0 on group A and lane 1 on group B, beat 2 with lane 0 on group B; L1 count of B
        is 1.
-   * - window of 10 cycles
+   * - window of 12 cycles
      - a miss of the head is lost
-     - In the victim scenario above, g2 is written for a probed sample and evicted by g3's fill before that sample
-       becomes the head. Its fresh miss falls inside the window and the head hangs. Bench: the victim scenario,
-       checked by the watchdog.
+     - A group written for a probed sample is evicted by a later fill before that sample becomes the head. Its
+       fresh miss falls inside the window and the head hangs. Bench: the victim scenario, checked by the watchdog.
    * - write-cycle block (registered sends)
      - fill for a key the set already holds
      - A probe hinted group g, and g's fill is written in the cycle after the sample's first compare as the head.
@@ -673,5 +675,8 @@ removal below gave a counterexample, and each counterexample is a scenario that 
      - no failure
      - See above. Bench: a configuration beat right behind a burst of misses (design review, R6).
 
-The window length was also moved in both directions: 3 cycles fails, 4 to 9 cycles pass, and 10 cycles loses a
-miss of a head.
+The window length was also moved in both directions. With misses sent one cycle after their compare, 3 cycles
+fails, 4 to 11 cycles pass and 12 cycles loses a miss of a head. With misses sent in the compare cycle, 3 fails, 10
+passes and 11 loses a miss. The fastest fresh miss in the analysis above (at the input register in Fp+9 with sends
+in the compare cycle, Fp+10 with registered sends) needs a fourth group, which the model does not have, so the
+model's upper limits are one cycle above the real ones.
