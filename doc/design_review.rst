@@ -83,3 +83,22 @@ the last column names the test or run that shows it holds. The state of each tes
      - Each tag bank is stacked on its data bank, and the four stacks stand as two back-to-back pairs with their
        pin edges facing logic channels.
      - Partition floorplan and placement run, its layout picture, and the floorplan check
+
+Changes since the review
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Change
+     - Reason
+     - Shown by
+   * - The lookup register ahead of the tag read, so a hit takes 17 cycles, not 16
+     - Address generation and the hit decision in one cycle left no slack in the lookup loop
+     - Bench run ``workload``: figure hit_latency_cycles (limit 18)
+   * - Row clock gates in the result FIFOs and the miss queue
+     - The top's first synthesis counted 43,000 cells against the 42,000 of the size check
+     - ``signoff`` size on the top's netlist. The bench and mutants, unchanged in result
+
+Neither change has been through a separate review yet.

@@ -192,6 +192,10 @@ Ports
      - in
      - 1
      - ``rst_n`` is the top's synchronised reset
+   * - ``scan_en``
+     - in
+     - 1
+     - top port, test enable of the miss queue's row clock gates
    * - ``pipe_miss_valid``, ``pipe_miss_key``
      - in
      - 4, 4x19

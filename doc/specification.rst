@@ -220,8 +220,13 @@ Test and clock gating
 Every flip-flop except the two of the reset synchroniser is a scan flip-flop. Each partition has four chains,
 and the top has four of its own, stitched by location after placement. Each partition gates the clock of its
 pipeline registers with one integrated clock gate whose test enable is ``scan_en``, and opens it only while
-the partition has work. The top's registers, the partitions' boundary registers and the pass-through stages
-are never gated.
+the partition has work. The partitions' boundary registers and the pass-through stages are never gated.
+
+The top gates its large storage arrays by row: one gate for each of the 18 entries of every result FIFO, and
+two for each of the 64 miss queue entries (key and partition mask). ASAP7 has no flip-flop with a load enable,
+so each row gate replaces one multiplexer per stored bit, and the top's synthesized netlist falls from about
+43,000 to 35,300 cells, under the 42,000 that the size check allows. Every gate takes ``scan_en`` as its test
+enable, so every row shifts in scan mode.
 
 Floorplan
 ---------

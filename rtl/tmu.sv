@@ -183,6 +183,7 @@ module tmu
     tmu_result_fifo u_result_fifo (
       .clk        (clk),
       .rst_n      (rst_q),
+      .scan_en    (scan_en),
       .in_valid   (pipe_res_valid[p]),
       .in_data    (pipe_res_data[PIPE_RES_W*p +: PIPE_RES_W]),
       .head_valid (head_valid[p]),
@@ -225,6 +226,7 @@ module tmu
   tmu_miss_unit u_miss_unit (
     .clk              (clk),
     .rst_n            (rst_q),
+    .scan_en          (scan_en),
     .pipe_miss_valid  (pipe_miss_valid),
     .pipe_miss_key    (pipe_miss_key),
     .pipe_miss_credit (pipe_miss_credit),

@@ -4,6 +4,7 @@ module tmu_miss_queue
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // GRANT FROM THE ARBITER
   output logic                       grant_ready,
@@ -226,16 +227,44 @@ module tmu_miss_queue
 
   // ENTRY UPDATE
   // The key and mask are written into the lowest free entry whenever Q2 holds a miss. A free entry's
-  // key and mask are never read, so only the state waits for the allocation decision.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (q2_valid_q && lowest_free[i]) begin
-        entry_key_q[i]  <= q2_key_q;
-        entry_mask_q[i] <= q2_pipe_bit;
-      end else if (merge_into[i]) begin
-        entry_mask_q[i] <= entry_mask_q[i] | q2_pipe_bit;
-      end
+  // key and mask are never read, so only the state waits for the allocation decision. The key and
+  // the mask of an entry have a clock gate each, because a merge writes the mask alone.
+  logic [ENTRIES-1:0] key_write;
+  logic [ENTRIES-1:0] mask_write;
+
+  assign key_write  = lowest_free & {ENTRIES{q2_valid_q}};
+  assign mask_write = key_write | merge_into;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic             key_clk;
+    logic             mask_clk;
+    logic [KEY_W-1:0] key_q;
+    logic [PIPES-1:0] mask_q;
+
+    tmu_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (key_write[i]),
+      .test_enable (scan_en),
+      .gclk        (key_clk)
+    );
+
+    tmu_clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (mask_write[i]),
+      .test_enable (scan_en),
+      .gclk        (mask_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      key_q <= q2_key_q;
     end
+
+    always_ff @(posedge mask_clk) begin
+      mask_q <= key_write[i] ? q2_pipe_bit : mask_q | q2_pipe_bit;
+    end
+
+    assign entry_key_q[i]  = key_q;
+    assign entry_mask_q[i] = mask_q;
   end
 
   always_ff @(posedge clk) begin

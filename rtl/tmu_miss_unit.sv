@@ -4,6 +4,7 @@ module tmu_miss_unit
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // PARTITION MISS PORTS
   input  logic [PIPES-1:0]         pipe_miss_valid,
@@ -73,6 +74,7 @@ module tmu_miss_unit
   tmu_miss_queue u_queue (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .grant_ready     (grant_ready),
     .grant_valid     (grant_valid),
     .grant_key       (grant_key),

@@ -4,6 +4,7 @@ module tmu_result_fifo
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // PARTITION RESULT PORT
   input  logic                  in_valid,
@@ -47,12 +48,23 @@ module tmu_result_fifo
   logic                  stored;
   logic [PIPE_RES_W-1:0] stored_data;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (land_valid_q && write_slot_q[k]) begin
-        mem[k] <= land_data_q;
-      end
+  // Each row runs on its own gated clock, because the kit has no enable flop.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_row
+    logic                  row_clk;
+    logic [PIPE_RES_W-1:0] row_q;
+
+    tmu_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (land_valid_q & write_slot_q[k]),
+      .test_enable (scan_en),
+      .gclk        (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_q <= land_data_q;
     end
+
+    assign mem[k] = row_q;
   end
 
   assign level_held = land_valid_q ? {level_q[DEPTH-2:0], 1'b1} : level_q;
