@@ -1,3 +1,4 @@
+# MODE SELECTION
 # The flow reads this file as it is. The sign-off modes set tmu_pipe_mode to
 # func or shift first and then source it.
 if {![info exists tmu_pipe_mode]} {

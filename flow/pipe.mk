@@ -13,7 +13,7 @@ PIPE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 PIPE_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(PIPE_CONFIG) WORK_HOME=$(PIPE_WORK) NUM_CORES=$(PIPE_CORES) \
-  DONT_USE_CELLS="$$(cat $(PIPE_CELLS)/dont_use_cells.txt)"
+  DONT_USE_CELLS="$$(tr '\n' ' ' < $(PIPE_CELLS)/dont_use_cells.txt)"
 PIPE_OPENROAD = openroad -exit -no_splash -no_init -threads $(PIPE_CORES)
 PIPE_PRINT = $(MAKE) -s -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(PIPE_CONFIG) WORK_HOME=$(PIPE_WORK)
 pipe_libs = $$($(PIPE_PRINT) print-$(1)_LIB_FILES | sed 's/^[^:]*: *//')
@@ -98,6 +98,8 @@ pipe-views: pipe-place
 	    $(PIPE_OPENROAD) flow/tmu_pipe/views.tcl | tee $(PIPE_LOGS)/7_views_slow.log; \
 	  PIPE_RESULTS=$(PIPE_RESULTS) PIPE_CORNER=fast PIPE_LIBS="$(call pipe_libs,FAST)" FLOW_HOME=$(FLOW_HOME) \
 	    $(PIPE_OPENROAD) flow/tmu_pipe/views.tcl | tee $(PIPE_LOGS)/7_views_fast.log; \
+	  PIPE_RESULTS=$(PIPE_RESULTS) PIPE_CORNER=typ PIPE_LIBS="$(call pipe_libs,TYP)" FLOW_HOME=$(FLOW_HOME) \
+	    $(PIPE_OPENROAD) flow/tmu_pipe/views.tcl | tee $(PIPE_LOGS)/7_views_typ.log; \
 	  $(call pipe_end,views)
 
 # FLOORPLAN AND SCAN CHECK OF THE PLACED DATABASE

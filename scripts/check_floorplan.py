@@ -138,6 +138,17 @@ def check_macros(block, settings, findings):
         if width < SIDE_CHANNEL_MIN_UM - GAP_TOLERANCE_UM:
             findings.fail(f"{side} channel is {width:.2f} um, below {SIDE_CHANNEL_MIN_UM} um")
 
+    # Channels: a soft blockage over each of the three at the band's height
+    channel_spans = [(core.xMin(), stacks[0][0]), (stacks[1][1], stacks[2][0]), (stacks[3][1], core.xMax())]
+    band_bottom = min(bank.getBBox().yMin() for bank in data)
+    for left, right in channel_spans:
+        covered = [b for b in block.getBlockages()
+                   if b.isSoft() and b.getBBox().xMin() <= left and b.getBBox().xMax() >= right
+                   and b.getBBox().yMin() <= band_bottom and b.getBBox().yMax() >= core.yMax()]
+        if not covered:
+            findings.fail(f"no soft blockage over the channel from x {microns(block, left):.2f} "
+                          f"to {microns(block, right):.2f} um")
+
     # Keep-outs: no standard cell may enter the row halo around a macro
     halo_x = round(float(settings.get("MACRO_ROWS_HALO_X", "0")) * block.getDbUnitsPerMicron())
     halo_y = round(float(settings.get("MACRO_ROWS_HALO_Y", "0")) * block.getDbUnitsPerMicron())

@@ -33,12 +33,16 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -8,7 +8,9 @@ if {$scan_en eq "NULL"} {
 }
 
 # TIE FOR SI
-# SI is tied low until the chains are stitched after placement
+# SI is tied low until the chains are stitched after placement. The
+# floorplan's tie repair then gives each SI a tie cell of its own, which the
+# stitching removes again.
 lassign $::env(TIELO_CELL_AND_PORT) tie_cell tie_pin
 set tie_master [$db findMaster $tie_cell]
 set tie [odb::dbInst_create $block $tie_master scan_si_tie]

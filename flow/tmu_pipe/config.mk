@@ -7,12 +7,15 @@ export DESIGN_NAME = tmu_pipe
 export DESIGN_NICKNAME = tmu_pipe
 
 # SOURCES
-export VERILOG_FILES ?= $(PIPE_ROOT)/rtl/tmu_pkg.sv \
-                        $(sort $(wildcard $(PIPE_ROOT)/rtl/tmu_pipe*.sv)) \
-                        $(PIPE_ROOT)/rtl/tmu_sram_data.sv \
-                        $(PIPE_ROOT)/rtl/tmu_sram_tag.sv \
-                        $(PIPE_ROOT)/rtl/tmu_clock_gate.sv
+export VERILOG_FILES = $(PIPE_ROOT)/rtl/tmu_pkg.sv \
+                       $(sort $(wildcard $(PIPE_ROOT)/rtl/tmu_pipe*.sv)) \
+                       $(PIPE_ROOT)/rtl/tmu_sram_data.sv \
+                       $(PIPE_ROOT)/rtl/tmu_sram_tag.sv \
+                       $(PIPE_ROOT)/rtl/tmu_clock_gate.sv
 export SDC_FILE = $(PIPE_ROOT)/constraints/tmu_pipe.sdc
+
+# ORFS reads the period for ABC out of the SDC text, which sets it through a
+# variable, so it is given here.
 export ABC_CLOCK_PERIOD_IN_PS = 943.4
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
@@ -27,6 +30,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Only for the typical timing view of the partition, which sign-off reads at the top
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The first flavour gives the flops, ties, taps and hold buffers. RVT
 # stays in because the clock gate wrapper names its RVT cell.

@@ -71,4 +71,19 @@ for {set stack 0} {$stack < 4} {incr stack} {
   $tag setPlacementStatus FIRM
 }
 
+# CHANNELS
+# Nothing crosses a macro horizontally below M5, so logic that the placer
+# puts in two channels at the band's height can only be joined around the
+# band, and global routing overflowed there. Soft blockages keep the logic
+# below the band, and the channels are left to the SRAM wiring and to the
+# buffers that repair adds.
+set channel_edges [list \
+  [$core xMin] [lindex $stack_left 0] \
+  [expr {[lindex $stack_left 1] + $data_width}] [lindex $stack_left 2] \
+  [expr {[lindex $stack_left 3] + $data_width}] [$core xMax]]
+foreach {left right} $channel_edges {
+  set channel [odb::dbBlockage_create $block $left $band_bottom $right [$core yMax]]
+  $channel setSoft
+}
+
 utl::info FLW 923 "macros: SRAM band [format %.3f [expr {double($band_width) / $dbu}]] um wide at x [format %.3f [expr {double($band_left) / $dbu}]], y [format %.3f [expr {double($band_bottom) / $dbu}]]"

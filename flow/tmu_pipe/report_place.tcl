@@ -56,3 +56,10 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/3_place_worst_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
 puts "paths in $reports/3_place_worst_setup.rpt"
+
+# ROUTABILITY
+# A trial global route, which is not kept, shows whether the channels and the
+# pin edge can be routed on M2 to M5.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_routing_layers -signal M2-M5 -clock M4-M5
+global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt
