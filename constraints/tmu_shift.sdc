@@ -5,6 +5,7 @@ create_clock -name clk -period 10000 [get_ports clk]
 # Shift: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# The functional ports keep their functional budgets.
 source constraints/tmu_budgets.sdc
 
 # SCAN PORTS

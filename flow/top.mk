@@ -1,9 +1,3 @@
-# TOP LEVEL TMU FLOW
-# Synthesis, floorplan and placement of tmu through OpenROAD-flow-scripts, with the four tmu_pipe
-# partitions as hardened blocks. A stage reruns only when the content of its inputs changes: each
-# has a stamp holding the hash of its inputs, and the stamp is rewritten only when that hash moves.
-# Run from the repository root, because the SDC files source each other by relative path.
-
 TOP_BUILD   ?= $(CURDIR)/build/tmu
 TOP_CORES   := 4
 TOP_VT      := LVT RVT SLVT
@@ -16,17 +10,20 @@ TOP_STAMPS   = $(TOP_BUILD)/stamps
 TOP_CELLS    = $(TOP_BUILD)/cells
 
 # The partitions' RTL and their SRAM wrappers stay out, because tmu_pipe is a black box here.
-TOP_PIPE_RTL = $(wildcard rtl/tmu_pipe*.sv) rtl/tmu_sram_data.sv rtl/tmu_sram_tag.sv rtl/tmu_clock_gate.sv
+TOP_PIPE_RTL = $(wildcard rtl/tmu_pipe*.sv) rtl/tmu_sram_data.sv rtl/tmu_sram_tag.sv
 TOP_VERILOG ?= $(abspath $(filter-out $(TOP_PIPE_RTL),$(wildcard rtl/*.sv)))
-TOP_SDC      = $(wildcard constraints/tmu_[bfs]*.sdc)
+TOP_SDC      = constraints/tmu_flow.sdc constraints/tmu_budgets.sdc
 TOP_VIEWS    = $(PIPE_VIEWS)/tmu_pipe.lef $(PIPE_VIEWS)/tmu_pipe_slow.lib $(PIPE_VIEWS)/tmu_pipe_fast.lib
 
-# The platform sets its own DONT_USE_CELLS, so the approved list must come in on the command line.
+# ORFS runs in the repository root, because the SDC files source each other by relative path. The
+# platform sets its own DONT_USE_CELLS, so the approved list must come in on the command line.
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/tmu/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_CORES) \
   PIPE_VIEWS=$(PIPE_VIEWS) TOP_VERILOG="$(TOP_VERILOG)" \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(TOP_CELLS)/dont_use_cells.txt)"
 
+# A stage reruns only when the content of its inputs changes, whatever their dates: its stamp holds
+# the hash of the inputs and the tool versions, and is rewritten only when that hash moves.
 # $(1) stage, $(2) input files, $(3) settings that count as inputs
 define top_stamp
 $(TOP_STAMPS)/$(1).sha: $(2) FORCE
@@ -38,8 +35,8 @@ endef
 .PHONY: FORCE top-synth top-synth-blackbox top-floorplan top-place top-picture
 FORCE:
 
-# SYNTHESIS, SCAN-FREE NETLIST AND CELL AUDIT
-$(eval $(call top_stamp,synth,$(TOP_VERILOG) $(TOP_SDC) $(TOP_VIEWS) flow/tmu/config.mk scripts/cell_list.tcl,$(PIPE_VIEWS) $(TOP_VT)))
+# SYNTHESIS AND CELL AUDIT
+$(eval $(call top_stamp,synth,$(TOP_VERILOG) $(TOP_SDC) $(TOP_VIEWS) flow/tmu/config.mk scripts/cell_list.tcl scripts/cell_audit.tcl,$(PIPE_VIEWS) $(TOP_VT)))
 
 # With the partition flow in the same make, its views are brought up to date first.
 ifeq ($(PIPE_VIEWS),$(PIPE_BASE))
@@ -72,7 +69,7 @@ $(TOP_BLACKBOX_NETLIST): $(TOP_STAMPS)/blackbox.sha
 top-synth-blackbox: $(TOP_BLACKBOX_NETLIST)
 
 # FLOORPLAN, SCAN FLOPS, MACROS, TAPS, GRID AND PINS
-TOP_FLOORPLAN_TCL = $(addprefix flow/tmu/,floorplan.tcl scan.tcl macros.tcl pdn.tcl pins.tcl) flow/common/dont_use.tcl
+TOP_FLOORPLAN_TCL = $(addprefix flow/tmu/,floorplan.tcl scan.tcl rows.tcl macros.tcl pdn.tcl post_pdn.tcl pins.tcl) flow/common/dont_use.tcl
 $(eval $(call top_stamp,floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOORPLAN_TCL) flow/tmu/config.mk))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
@@ -91,7 +88,9 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $@
 
 # The report is the slow corner's, with scan flops, derates and uncertainty in.
-$(TOP_REPORTS)/3_place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/tmu/report_place.tcl
+$(eval $(call top_stamp,report,$(TOP_RESULTS)/3_place.odb flow/tmu/report_place.tcl scripts/cell_audit.tcl))
+
+$(TOP_REPORTS)/3_place_timing.rpt: $(TOP_STAMPS)/report.sha
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tmu/report_place.tcl RUN_LOG_NAME_STEM=3_7_place_report
 	tclsh scripts/cell_audit.tcl $(TOP_CELLS) $(TOP_RESULTS)/3_place.odb | tee $(TOP_LOGS)/3_8_cell_audit.log
 

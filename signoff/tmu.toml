@@ -109,4 +109,11 @@ reason = "scan flops replace the plain ones at the floorplan and the chains are 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "asynchronous reset, taken only by the two flops of the synchroniser, which stay out of the chains in every mode"
+modes = ["func"]
+reason = "asynchronous reset, taken only by the two flops of the synchroniser and released on the second edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift the synchroniser's two flops stay out of the chains, so the reset reaches the same two flops alone"

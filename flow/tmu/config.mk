@@ -45,13 +45,14 @@ export SYNTH_ARGS         = -noabc
 # FLOORPLAN
 # Die and core follow from the partition outline, the channel and the aspect ratio (floorplan.tcl).
 export PRE_FLOORPLAN_TCL  = $(TMU_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TMU_FLOW)/rows.tcl
 export CHANNEL_UM         = 8.0
 export DIE_ASPECT         = 1.2
 export MACRO_PLACEMENT_TCL = $(TMU_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 1.08
 export PDN_TCL            = $(TMU_FLOW)/pdn.tcl
-export POST_PDN_TCL       = $(TMU_FLOW)/pins.tcl
+export POST_PDN_TCL       = $(TMU_FLOW)/post_pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY      = 0.60

@@ -5,21 +5,26 @@
 # so every bit runs straight down the channel.
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
+set spine_centre [expr {$die_height / 2}]
 
-set pipe_height 0.0
-set pipe_width 0.0
+# The channel lies between the east edge of the west column and the west edge of the east column.
+set west_edge 0
+set east_edge [$die dx]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "tmu_pipe"} {
-    set pipe_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-    set pipe_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  if {[[$inst getMaster] getName] ne "tmu_pipe"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] < [$die dx] / 2} {
+    set west_edge [expr {max($west_edge, [$box xMax])}]
+  } else {
+    set east_edge [expr {min($east_edge, [$box xMin])}]
   }
 }
-set spine_centre [expr {$die_height / 2}]
-set channel_centre [expr {($pipe_width + $die_width - $pipe_width) / 2}]
+set channel_centre [ord::dbu_to_microns [expr {($west_edge + $east_edge) / 2}]]
 
 proc port_bits {patterns} {
   set names {}
@@ -90,7 +95,6 @@ proc free_tracks {layer_name centre count} {
 # Pins on consecutive alternate tracks of a horizontal layer, centred on the spine
 proc place_side {names layer_name x centre} {
   set tracks [layer_tracks $layer_name]
-  set span [expr {[llength $names] * 2}]
   set nearest [lsort -real -index 1 [lmap track $tracks {list $track [expr {abs($track - $centre)}]}]]
   set first [expr {[lsearch -real $tracks [lindex $nearest 0 0]] + [llength $names]}]
   foreach name $names {

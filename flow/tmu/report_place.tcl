@@ -12,7 +12,32 @@ puts $channel [format "setup wns slow %.1f ps" [expr {1e12 * [sta::worst_slack_s
 puts $channel [format "setup tns slow %.1f ps" [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow max]}]]
 puts $channel [format "hold wns fast %.1f ps (ideal clocks)" [expr {1e12 * [sta::worst_slack_scene $fast min]}]]
 puts $channel [format "hold wns slow %.1f ps (ideal clocks)" [expr {1e12 * [sta::worst_slack_scene $slow min]}]]
+
+# AREA
+set block [ord::get_db_block]
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set die [$block getDieArea]
+set die_area [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]
+puts $channel [format "cells %d, cell area %.0f um2, macro area %.0f um2, utilisation outside the macros %.1f%%" \
+  $cells $cell_area $macro_area [expr {100.0 * $cell_area / ($die_area - $macro_area)}]]
 close $channel
-report_design_area >> $report
 report_checks -scenes slow -path_delay max -group_path_count 40 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 >> $report
+
+# SUPPLY CHECK
+# Every placed cell must sit on a rail that reaches the grid.
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}

@@ -44,11 +44,17 @@ if {[llength $left]} {
   utl::error FLW 901 "flops without a scan twin: [lrange $left 0 9]"
 }
 
-# The top has no clock gate: the pass-through stages and every other top register run on the free
-# clock in both modes.
+# The pass-through stages are never gated: the shader core counts on them in every mode.
+set clock [[$block findBTerm clk] getNet]
+set gates 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    utl::error FLW 903 "clock gate [$inst getName] in the top"
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    incr gates
+  }
+  if {[string match u_passthrough.* [$inst getName]] && [regexp {^S?DFF} $master] &&
+      [[$inst findITerm CLK] getNet] ne $clock} {
+    utl::error FLW 903 "pass-through flop [$inst getName] is not on the free clock"
   }
 }
-utl::info FLW 902 "scan: $swapped flops swapped, kept out of the chains: $synchroniser"
+utl::info FLW 902 "scan: $swapped flops swapped, $gates clock gates, kept out of the chains: $synchroniser"
