@@ -84,6 +84,15 @@ the last column names the test or run that shows it holds. The state of each tes
        pin edges facing logic channels.
      - Partition floorplan and placement run, its layout picture, and the floorplan check
 
+Status of the tests
+-------------------
+
+R1 to R6 are shown by bench runs that pass at both levels, and R2 and R6 also by the protocol models, which
+pass. R7 is shown by ``signoff run --early`` on both levels, which passes in both modes, and R9 and R11 by
+the placement runs and the floorplan checks of each level, which pass (see the table Runs). R8 needs the
+stitched chains and R10 the routed grid: the scan shift simulation, the crossings check and the IR analysis
+have not run yet, so those two findings are still open.
+
 Changes since the review
 ------------------------
 

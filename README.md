@@ -1,0 +1,103 @@
+# Hawleyite TMU
+
+The Hawleyite TMU is the texture unit of one shader core of a mobile GPU. It decodes PVRTC1 4bpp textures
+and returns bilinear-filtered ARGB8888 samples, four per clock, from four identical pipes with their own
+block caches, a shared 64-entry miss queue to the L1 and ping-pong fill staging. It is built on ASAP7 with a
+yield-approved cell list at 1.06 GHz (0.9434 ns), as four hardened `tmu_pipe` partitions around the top
+level `tmu`, with 34 SRAM macros.
+
+![tmu_pipe placement](runs/tmu_pipe_place.png)
+
+## Test command
+
+    bash .ci/run
+
+It runs the bench and mutants through `signoff`, the partition flow through global placement with its
+gate, `signoff run --early` on both levels and the floorplan check, and ends with `N passed, N failed`.
+
+## Tools
+
+The machine's tools are used where they are installed, and none is copied into the repository:
+`signoff` (the project's sign-off command), OpenROAD and OpenROAD-flow-scripts with the asap7 platform
+(`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and tclsh. `make model`
+also needs Debian's `rumur`, which it installs when missing.
+
+## Targets and measured figures
+
+Each figure names the run that made it. Bench figures come from `signoff run --only
+lock,design,bench,coverage,mutants` on the committed RTL; flow figures from the runs in the table Runs, under `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Hit throughput, samples per clock | at least 3.99 | 4.0 | bench, run `+case=workload` |
+| Hit latency, cycles | at most 18 | 17 | bench, run `+case=workload` |
+| Bench runs at both levels | all pass | 15 of 15 items, both levels | `make bench` |
+| Line and branch coverage | 90% | 99.3% and 97.9% | signoff coverage |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | signoff mutants |
+| Protocol models, no lost miss, no duplicate key, order, no deadlock | no error | no error, 7.0 M and 1.2 M states | `make model` |
+| `tmu_pipe` cells at first synthesis | about 26,000 (estimate) | 30,038 | synth1 |
+| `tmu_pipe` cells, size check | at most 78,000 | 29,783 | signoff size |
+| `tmu` cells of its own, size check | at most 42,000 | 35,268 (43,031 before row gating) | signoff size, top7 |
+| Partition utilisation at the start | 52% | 52.2% (53.6% placed) | channels |
+| Partition outline | follows 52% | 133.45 x 88.81 um | channels |
+| Die aspect | 1.2:1 | 275.08 x 229.23 um, 1.200 | top7 |
+| Channel between partition columns | at most 12 um | 8.05 um | top7 |
+| Setup at placement, `tmu_pipe`, slow corner | WNS no worse than -47 ps | +83.6 ps (func), TNS 0 | channels |
+| Setup at placement, `tmu`, slow corner | WNS no worse than -47 ps | +13.2 ps, TNS 0 | top7 |
+| SLVT share of instances | at most 28% | 11.6% partition, 4.3% top (placed) | channels, top7 |
+| Withdrawn cells in any netlist | none | none | cell audit, every stage |
+| Routed setup and hold at SS and FF, both modes | slack 0 | not measured yet | |
+| Static IR drop | 1.0% partition, 2.0% top | not measured yet | |
+| Hold buffers | under 10% of cell area | not measured after the clock tree | |
+| DRC, LVS, antennas | clean | not run yet | |
+
+## State
+
+The RTL is complete at full size: four `tmu_pipe` partitions with eight SRAMs each and the top with its
+two staging SRAMs, 34 macros. The bench passes at both levels, with the throughput and latency goals met,
+and both levels are placed at 0.9434 ns with positive slack at the slow corner with scan flops, clock gates,
+OCV and uncertainty in. Nothing is signed off: the clock trees, routing, GDS and the full `signoff run` at
+each level are the next work, and the design is not signed off until a full run says SIGNOFF PASS.
+
+Open items and known weaknesses:
+
+- Scan chains are not stitched yet, so the scan shift simulation has not run.
+- The top's timing views of the partition are written before its clock tree, with the clock tree path set to
+  zero, so the top is timed with ideal clocks at the partition pins.
+- The bench never fills the 64-entry miss queue. Five mutants survive: the clock gate's test pin and the tag
+  banks' enable (power only), the queue-full drop flag, one high queue index and a fill read behind a tag
+  walk.
+- The lookup model checks one set, two probe positions and two queue entries. The message model has no
+  eviction. The upper bound of the drop window rests on analysis, one cycle beyond what the model reaches.
+- The top's worst placed path (+13.2 ps) runs from `l1_req_ready` into the enables of the L1 request
+  register, and `l1_req_valid` is gated by the synchronised reset rather than coming straight from a flop.
+- A hit takes 17 cycles, one more than the plan's 16, and the row clock gates at the top were added after
+  the design review. Neither change has had a separate review.
+- The SRAMs have typical timing views only, so every figure that rests on them is an estimate.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `sim/` | Behavioural models of the three fakeram macros and the clock gate cell |
+| `tb/` | The self-checking testbench of `tmu` |
+| `tests/cases/` | Bench inputs, generated by `model/gen_cases.py` from the reference model |
+| `model/` | Bit-exact reference model, case generator, Murphi protocol models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks of both levels |
+| `scripts/` | Approved cell list, cell audit, flow gate and floorplan checks |
+| `signoff/` | Sign-off configuration, with the specification's limits |
+| `doc/` | Specification, interface, cache protocol, decode, design review |
+| `runs/` | Run table, run records and layout pictures |
+
+## Make targets
+
+| Target | What it does |
+|---|---|
+| `make bench` | `signoff run --only lock,design,bench` at both levels |
+| `make model` | The two Murphi protocol models (outside CI) |
+| `make cases` | Reference model self-test and the bench cases |
+| `make pipe-place`, `make pipe-views` | `tmu_pipe` through placement, and its abstract for the top |
+| `make top-place` | `tmu` through placement |
+| `make early` | `signoff run --early` on both placed levels |
