@@ -6,7 +6,7 @@ block caches, a shared 64-entry miss queue to the L1 and ping-pong fill staging.
 yield-approved cell list at 1.06 GHz (0.9434 ns), as four hardened `tmu_pipe` partitions around the top
 level `tmu`, with 34 SRAM macros.
 
-![tmu_pipe placement](runs/tmu_pipe_place.png)
+![tmu placement: four partitions around the spine, staging SRAMs at its east end](runs/tmu_place.png)
 
 ## Test command
 
@@ -24,7 +24,8 @@ also needs Debian's `rumur`, which it installs when missing.
 
 ## Targets and measured figures
 
-Each figure names the run that made it. Bench figures come from `signoff run --only
+Each figure names the run that made it. The figures come from commit 64c5cfe, whose RTL, constraints and
+flow are those of this one; the top's placement was rebuilt from the committed files with the same result. Bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` on the committed RTL; flow figures from the runs in the table Runs, under `runs/`.
 
 | Target | Limit | Measured | Run |
