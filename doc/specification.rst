@@ -271,3 +271,53 @@ cells (fillers stay), AOI and OAI cells with any three-input group, the dedicate
 sequential and clock cells. ``scripts/cell_audit.tcl`` holds every netlist to the list and reports the SLVT share
 of instances per level, which must stay at or below 28%. Hold repair uses buffers and must stay under 10% of
 cell area.
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Item
+     - Value
+     - Derivation
+   * - Partition cells at first synthesis
+     - 30,038
+     - ``TEXEL_LANES`` = 4. The estimate was about 26,000, so the outline follows at 52%
+   * - Partition outline
+     - 133.45 x 88.81 um
+     - Cells and the eight macros over the core at 52% utilisation, at the die's aspect
+   * - SRAM band of a partition
+     - 94.9 x 27.6 um
+     - Four stacks of 16.72 um, 14 um between the pairs and 7 um or more at each side
+   * - Top cells of its own
+     - 35,268
+     - After row gating of the result FIFOs and miss queue (43,031 before). Sign-off allows 1.5 times the
+       planned 28,000
+   * - Die
+     - 275.08 x 229.23 um
+     - Two partition widths and an 8.05 um channel, by two partition heights and a 51.6 um spine, at 1.2:1
+   * - Hit latency
+     - 17 cycles
+     - Against 18. One cycle is left for a boundary register
+   * - Result credits per pipe
+     - 18
+     - A beat taken at edge *a* returns its credit at *a* + 15 and the next beat can enter at *a* + 17, so 17
+       credits keep one beat a clock. One more covers the partition's output register
+   * - Input FIFO credits per pipe
+     - 8
+     - The FIFO's depth. A credit returns to the top's decision 8 cycles after it was spent, so 8 keep one sample
+       a clock
+   * - Miss credits per partition
+     - 4
+     - The depth of the partition's miss FIFO at the top. Misses are rare, so a 4-cycle credit loop suffices
+   * - Lookup loop
+     - 697 ps
+     - Period less the SRAM's 218 ps clock-to-output and 28 ps of uncertainty, for the compare into flip-flops
+   * - Partition port budget
+     - 450 ps in, 450 ps out
+     - Derived in the section Partition port budgets
+   * - IR drop
+     - 1.0% partition, 2.0% top
+     - The 3% limit per rail shared between the levels, whose drops add
