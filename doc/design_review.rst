@@ -110,4 +110,47 @@ Changes since the review
      - The top's first synthesis counted 43,000 cells against the 42,000 of the size check
      - ``signoff`` size on the top's netlist. The bench and mutants, unchanged in result
 
-Neither change has been through a separate review yet.
+The two changes were then reviewed in the same way, by a reviewer who had not worked on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - C1
+     - The result credits equalled the 18-cycle credit loop of a 17-cycle hit, so one more register on the
+       hit path would give 4 x 18/19 = 3.79 samples per clock, under the 3.99 goal.
+     - medium
+     - 19 result credits per pipe, derived in the specification (Main sizes and margins).
+     - Bench run ``workload``: figure hit_samples_per_clock
+   * - C2
+     - The credit sizing was not derived in the documents, and the RTL's comment described the 16-cycle plan.
+     - low
+     - Derivation in the specification, comment corrected.
+     - The specification
+   * - C3
+     - The way match also drives each data bank's address in the compare cycle, a tag-SRAM to data-SRAM path of
+       647 ps that the specification did not name.
+     - low
+     - Named in the specification's pipeline section. It meets with +78 ps at placement.
+     - Partition placement run ``channels``
+   * - C4
+     - Every replay reads all four tag and data banks while a head waits for the L1.
+     - low
+     - None yet: power only. Gating each data bank's enable by its own match is the candidate.
+     - Open
+   * - C5
+     - ``scan_en`` reaches the 200 row gates' test enables, but both sign-off modes hold it by case analysis, so
+       its settling before the capture edge is never timed in sign-off.
+     - low
+     - The specification asks the tester for a shift cycle of settling. Only the flow times the net.
+     - Open
+   * - C6
+     - The skew and hold of the 200 gated clock nets are unmeasured, since the top stops at placement.
+     - low
+     - Clock tree and fast-corner hold at the top.
+     - Open until the clock tree is built

@@ -115,9 +115,10 @@ probe and miss flags. The tag-bank address of the next cycle never depends on th
 After a head's first compare the next sample's sets are read whatever the outcome, so streaming hits keep one
 sample per clock, and a miss turns that read into the first probe. The path from the tag banks' clock-to-output
 (218 ps) through the compare into the flip-flops, and the fill's path from the tag read to the tag write data,
-are the tightest in the partition. The period less the SRAM's clock-to-output time and the 28 ps of setup
-uncertainty leaves 697 ps for the compare and the flip-flop's setup, and 647 ps for the fill's new tag word,
-which also meets the SRAM's 50 ps setup.
+are the tightest in the partition, together with the way match of each bank, which selects that data
+bank's way in the same cycle. The period less the SRAM's clock-to-output time and the 28 ps of setup
+uncertainty leaves 697 ps for the compare and the flip-flop's setup, and 647 ps for the fill's new tag word and
+the data bank's way bit, which also meet the SRAM's 50 ps setup.
 
 A quad never needs a second bank cycle. With tx0 and tx1 the quad's texel columns after wrap or clamp, the
 low-resolution pair is b = floor((tx0 - 2) / 4) and b + 1, and both texels take their weights from that pair.
@@ -225,7 +226,9 @@ the partition has work. The partitions' boundary registers and the pass-through 
 The top gates its large storage arrays by row: one gate for each of the 18 entries of every result FIFO, and
 two for each of the 64 miss queue entries (key and partition mask). ASAP7 has no flip-flop with a load enable,
 so each row gate replaces one multiplexer per stored bit, and the top's synthesized netlist falls from about
-43,000 to 35,300 cells, under the 42,000 that the size check allows. Every gate takes ``scan_en`` as its test
+43,000 to 35,800 cells, under the 42,000 that the size check allows. The shift-mode constraints hold
+``scan_en`` by case analysis, so the tester must let ``scan_en`` settle for a shift cycle before the capture
+edge. Every gate takes ``scan_en`` as its test
 enable, so every row shifts in scan mode.
 
 Floorplan
@@ -292,7 +295,7 @@ Main sizes and margins
      - 94.9 x 27.6 um
      - Four stacks of 16.72 um, 14 um between the pairs and 7 um or more at each side
    * - Top cells of its own
-     - 35,268
+     - 35,793
      - After row gating of the result FIFOs and miss queue (43,031 before). Sign-off allows 1.5 times the
        planned 28,000
    * - Die
@@ -302,9 +305,9 @@ Main sizes and margins
      - 17 cycles
      - Against 18. One cycle is left for a boundary register
    * - Result credits per pipe
-     - 18
-     - A beat taken at edge *a* returns its credit at *a* + 15 and the next beat can enter at *a* + 17, so 17
-       credits keep one beat a clock. One more covers the partition's output register
+     - 19
+     - A credit is spent again 18 cycles after the ready decision that took it, for a 17-cycle hit, so 18
+       credits keep one beat a clock. The 19th leaves a cycle for a register on the long result route
    * - Input FIFO credits per pipe
      - 8
      - The FIFO's depth. A credit returns to the top's decision 8 cycles after it was spent, so 8 keep one sample

@@ -44,9 +44,10 @@ package tmu_pkg;
   localparam int PIPE_RES_W     = TAG_W + 32;   // 39
 
   // RESULT BUFFERING
-  // One credit per beat in flight: a hit returns 17 cycles after its beat is
-  // taken, and one cycle more covers the partition's output register.
-  localparam int RESULT_DEPTH   = 18;
+  // One credit per beat in flight. A credit is spent again 18 cycles after the
+  // ready decision that took it (a 17-cycle hit), and the 19th leaves a cycle
+  // for a register on the long result route without losing throughput.
+  localparam int RESULT_DEPTH   = 19;
 
   // MISS QUEUE AND FILLS
   localparam int MISS_ENTRIES   = 64;

@@ -24,8 +24,7 @@ module tmu_result_assembly
   output logic [RES_W-1:0]            res_data
 );
 
-  // Beats in flight between stage 2 and the port. The loop from the ready decision to the credit
-  // return is 17 cycles for a 16-cycle hit, and one more covers a partition a cycle slower.
+  // Beats in flight between stage 2 and the port, sized in the package
   localparam int DEPTH   = RESULT_DEPTH;
   localparam int COUNT_W = $clog2(DEPTH + 1);
 

@@ -120,6 +120,19 @@ is not measured yet, and overflow comes from a trial global route where one was 
      - not run
      - 38,194 (35,268 logic), 39,803 placed
      - ``tmu_place_fanout.rst``
+   * - top8
+     - tmu
+     - placement
+     - +30.1
+     - 0
+     - +0.5
+     - not run
+     - not run
+     - 38,807 (35,793 logic), 40,401 placed, SLVT 5.1%
+     - this table
+
+The last row was made by ``make top-place`` from the committed files after the result credits went from 18 to
+19 (the review's finding C1). The partition's stages were found unchanged by content and not rerun.
 
 The flow SDC leaves ``scan_en`` free, so its worst path is often the scan enable tree. The func column holds it
 at 0, as sign-off's functional mode does.
