@@ -24,8 +24,8 @@ also needs Debian's `rumur`, which it installs when missing.
 
 ## Targets and measured figures
 
-Each figure names the run that made it. The figures come from commit 64c5cfe, whose RTL, constraints and
-flow are those of this one; the top's placement was rebuilt from the committed files with the same result. Bench figures come from `signoff run --only
+Each figure names the run that made it. The figures come from commit 67f3e50, whose RTL, constraints and
+flow are those of this one. Bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` on the committed RTL; flow figures from the runs in the table Runs, under `runs/`.
 
 | Target | Limit | Measured | Run |
@@ -38,14 +38,14 @@ lock,design,bench,coverage,mutants` on the committed RTL; flow figures from the 
 | Protocol models, no lost miss, no duplicate key, order, no deadlock | no error | no error, 7.0 M and 1.2 M states | `make model` |
 | `tmu_pipe` cells at first synthesis | about 26,000 (estimate) | 30,038 | synth1 |
 | `tmu_pipe` cells, size check | at most 78,000 | 29,783 | signoff size |
-| `tmu` cells of its own, size check | at most 42,000 | 35,268 (43,031 before row gating) | signoff size, top7 |
+| `tmu` cells of its own, size check | at most 42,000 | 35,793 (43,031 before row gating) | signoff size, top8 |
 | Partition utilisation at the start | 52% | 52.2% (53.6% placed) | channels |
 | Partition outline | follows 52% | 133.45 x 88.81 um | channels |
-| Die aspect | 1.2:1 | 275.08 x 229.23 um, 1.200 | top7 |
-| Channel between partition columns | at most 12 um | 8.05 um | top7 |
+| Die aspect | 1.2:1 | 275.08 x 229.23 um, 1.200 | top8 |
+| Channel between partition columns | at most 12 um | 8.05 um | top8 |
 | Setup at placement, `tmu_pipe`, slow corner | WNS no worse than -47 ps | +83.6 ps (func), TNS 0 | channels |
-| Setup at placement, `tmu`, slow corner | WNS no worse than -47 ps | +13.2 ps, TNS 0 | top7 |
-| SLVT share of instances | at most 28% | 11.6% partition, 4.3% top (placed) | channels, top7 |
+| Setup at placement, `tmu`, slow corner | WNS no worse than -47 ps | +30.1 ps, TNS 0 | top8 |
+| SLVT share of instances | at most 28% | 11.6% partition, 5.1% top (placed) | channels, top8 |
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
 | Routed setup and hold at SS and FF, both modes | slack 0 | not measured yet | |
 | Static IR drop | 1.0% partition, 2.0% top | not measured yet | |
@@ -65,15 +65,21 @@ Open items and known weaknesses:
 - Scan chains are not stitched yet, so the scan shift simulation has not run.
 - The top's timing views of the partition are written before its clock tree, with the clock tree path set to
   zero, so the top is timed with ideal clocks at the partition pins.
-- The bench never fills the 64-entry miss queue. Five mutants survive: the clock gate's test pin and the tag
-  banks' enable (power only), the queue-full drop flag, one high queue index and a fill read behind a tag
-  walk.
+- Five mutants survive: the tag banks' read enable (power only), a fill read behind a tag walk, which the
+  configuration sequencing keeps apart, and three in the miss queue that need 33, 57 and 64 entries
+  outstanding. A partition holds at most its head's four groups and one hint for each of seven probed
+  samples, so without evictions at most 44 entries are outstanding. The bench's runs peak at 22, and a search
+  of about 80 streams reached 34, where the entry-33 mutant changes only the L1 request count and is still
+  not caught. The queue's full-stall and high-index logic is therefore untested, and the 64-entry queue is
+  larger than the partitions can fill.
 - The lookup model checks one set, two probe positions and two queue entries. The message model has no
   eviction. The upper bound of the drop window rests on analysis, one cycle beyond what the model reaches.
-- The top's worst placed path (+13.2 ps) runs from `l1_req_ready` into the enables of the L1 request
+- The top's worst placed paths (+13 to +30 ps) run from `l1_req_ready` into the enables of the L1 request
   register, and `l1_req_valid` is gated by the synchronised reset rather than coming straight from a flop.
 - A hit takes 17 cycles, one more than the plan's 16, and the row clock gates at the top were added after
-  the design review. Neither change has had a separate review.
+  the design review. Both changes were reviewed afterwards (the design review's second table): the result
+  credits went from 18 to 19 for margin, and three low findings stay open (replay power, the settling of
+  `scan_en` at the row gates, the gated clock nets' skew and hold).
 - The SRAMs have typical timing views only, so every figure that rests on them is an estimate.
 
 ## Layout of the repository
