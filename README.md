@@ -12,7 +12,7 @@ level `tmu`, with 34 SRAM macros.
 
     bash .ci/run
 
-It runs the bench and mutants through `signoff`, the partition flow through global placement with its
+It runs the bench and mutants through `signoff`, the partition flow through placement with its
 gate, `signoff run --early` on both levels and the floorplan check, and ends with `N passed, N failed`.
 
 ## Tools
