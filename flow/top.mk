@@ -1,5 +1,8 @@
 TOP_BUILD   ?= $(CURDIR)/build/tmu
-TOP_CORES   := 4
+# Threads, pinned so that runs repeat: 8 for the stages up to global routing, 14 for the detailed
+# routes of the route and ECO stages, which take most of the top's time and run alone.
+TOP_CORES   := 8
+TOP_ROUTE_CORES := 14
 TOP_VT      := LVT RVT SLVT
 PIPE_BASE   := $(CURDIR)/build/tmu_pipe/results/asap7/tmu_pipe/eco
 PIPE_VIEWS  ?= $(PIPE_BASE)
@@ -138,7 +141,7 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 $(eval $(call top_stamp,droute,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/tmu/config.mk flow/tmu/route.mk))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/droute.sha
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_route.odb
 
@@ -170,7 +173,7 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_STAMPS)/eco.sha
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	for corner in slow fast; do cp $(TOP_RESULTS)/6_final_$$corner.spef $(TOP_ECO_RESULTS)/6_0_routed_$$corner.spef; done
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/report_final.tcl RUN_LOG_NAME_STEM=6_2_report_corners
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds

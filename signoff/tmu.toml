@@ -2,6 +2,9 @@ include = "signoff/tmu.limits.toml"
 name = "tmu"
 design = "design.json"
 
+# The top holds about 160,000 cells with its four partitions: every tool gets three times its time-out.
+patience = 3
+
 # The partition's views, and the top's build and flow variant (base, or eco after the routed repair).
 # A run before the views exist points pipe_views at an empty folder with -D.
 [vars]
