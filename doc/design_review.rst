@@ -148,17 +148,21 @@ The two changes were then reviewed in the same way, by a reviewer who had not wo
      - None yet: power only. Gating each data bank's enable by its own match is the candidate.
      - Open
    * - C5
-     - ``scan_en`` reaches the 200 row gates' test enables, but both sign-off modes hold it by case analysis, so
+     - ``scan_en`` reaches the 204 row gates' test enables, but both sign-off modes hold it by case analysis, so
        its settling before the capture edge is never timed in sign-off.
      - low
-     - The specification asks the tester for a shift cycle of settling. Only the flow times the net.
-     - Open
+     - The specification asks the tester for a shift cycle of settling. The project's flat timing lifts the case
+       and measures the latest arrival at every scan enable.
+     - Flat timing at the top's global routing (run toproute6, estimated parasitics): all 23,138 scan enables
+       within 1,280.2 ps at SS, against the 10 ns shift cycle. Open until measured on the routed top
    * - C6
-     - The skew and hold of the 200 gated clock nets are unmeasured, since the top stops at placement.
+     - The skew and hold of the 204 gated clock nets are unmeasured, since the top stops at placement.
      - low
-     - Clock tree and fast-corner hold at the top.
-     - Open until the top is routed. The top's tree is built (run toproute4), and its gated nets' hold is
-       not yet measured on a routed top
+     - Clock tree and fast-corner hold at the top. The project's flat timing follows each gate's output to its
+       registers and reports the spread of their clock arrival and the hold at their inputs.
+     - Flat timing at the top's global routing (run toproute6, estimated parasitics): 208 gates with the
+       partitions' pipeline gates, widest spread 56.4 ps (SS) and 33.6 ps (FF), hold +25.5 ps (SS) and +6.5 ps
+       (FF) at their inputs. Open until measured on the routed top
 
 Second review of the plan
 -------------------------

@@ -223,7 +223,7 @@ and the top has four of its own, stitched by location after placement. Each part
 pipeline registers with one integrated clock gate whose test enable is ``scan_en``, and opens it only while
 the partition has work. The partitions' boundary registers and the pass-through stages are never gated.
 
-The top gates its large storage arrays by row: one gate for each of the 18 entries of every result FIFO, and
+The top gates its large storage arrays by row: one gate for each of the 19 entries of every result FIFO, and
 two for each of the 64 miss queue entries (key and partition mask). ASAP7 has no flip-flop with a load enable,
 so each row gate replaces one multiplexer per stored bit, and the top's synthesized netlist falls from about
 43,000 to 35,800 cells, under the 42,000 that the size check allows. The shift-mode constraints hold

@@ -211,6 +211,16 @@ with each corner's SPEF. Hold is at the fast corner.
      - not run
      - final partition views; 2,849 hold buffers at the tree
      - ``tmu_route.rst``
+   * - toproute6
+     - tmu
+     - detailed route, not finished
+     - -11.6 (flat, func, estimated parasitics)
+     - -19.3 (flat, func)
+     - -35.6 (flat, FF)
+     - 0
+     - 21,714, 3,675, 3,180 after passes 0 to 2
+     - both levels rebuilt from an empty folder; 14 threads for the route
+     - ``tmu_route.rst``
 
 The last row was made by ``make top-place`` from the committed files after the result credits went from 18 to
 19 (the review's finding C1). The partition's stages were found unchanged by content and not rerun.

@@ -2,8 +2,8 @@ tmu from placement towards GDS
 ==============================
 
 The top's back end adds scan stitching, a clock tree balanced to the partition and routing on M1 to M7. Four
-runs on 4 threads found the problems below. None reached a detailed route, so the top has no GDS and no full
-sign-off yet.
+runs on 4 threads found the problems below, and a fifth and sixth rebuilt the top on the final partition.
+None has finished a detailed route, so the top has no GDS and no full sign-off yet.
 
 Partition views at the tree
 ---------------------------
@@ -96,3 +96,69 @@ detailed route of toproute5 has not run.
 
 Unchecked: the top's routed timing, IR drop, DRC, LVS and its full sign-off. The ECO and final-report stages
 of ``flow/top.mk`` have not run.
+
+Detailed route on the final partition (toproute6)
+-------------------------------------------------
+
+toproute6 rebuilt both levels from the committed files into an empty build folder: the partition in 95
+minutes on 8 threads, to the same database as route3 (its picture and feed points came out byte for byte the
+same, and its full sign-off again ended in SIGNOFF PASS with the same figures), then the top on 8 threads up
+to global routing and 14 for its detailed route. The top's tree gives the balance of toproute5 (partition flops
+47 to 65 ps ahead of the top's mean at SS, 12 to 27 ps at FF; 2,849 hold buffers) and global routing again has
+no overflow, with the layer use of toproute5.
+
+The detailed route does not converge in the time that a session leaves. Pass 0 took 36 minutes and left
+21,714 violations, two thirds of them on M2 and M3: end-of-line keep-outs (4,644 on M2), shorts (1,936 on M2)
+and spacing. Passes 1 and 2 took 46 and 38 minutes and left 3,675 and 3,180; pass 3 was at 1,010 after 26
+minutes when this record was written (``runs/excerpts/tmu/toproute6_droute.txt``). The partition's own route
+needed 38 minutes in all for 10,154 violations after pass 0. So the top's standard-cell area, where 46,670 nets
+use 49% of M2 and M3 at global routing, is what makes the top slow: lower M2 and M3 use at global routing (a
+higher layer adjustment there, or a lower placement density in the spine) is the next run's change, judged at
+global routing.
+
+Flat timing, gated clocks and ``scan_en`` at global routing (toproute6)
+-----------------------------------------------------------------------
+
+``scripts/flat_sta.tcl`` ran on the top's global-routed netlist with parasitics estimated from placement
+(``estimate_parasitics -placement -spef_file`` on ``5_1_grt.odb``) and the partition's netlist with its
+sign-off SPEF, each mode and corner in a session of its own. This is a preview: the top's routed ECO, which
+repairs hold and setup on extracted parasitics, has not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Worst places
+   * - func, SS
+     - -11.6 (2 endpoints)
+     - -26.8 (66)
+     - setup at the output ports and ``u_pipe1``'s outputs (-7.7); hold at input ports
+   * - func, FF
+     - n/a
+     - -35.6 (644)
+     - input ports; partition outputs into the top -0.9 to -9.5
+   * - shift, SS
+     - +396.1
+     - -26.8 (66)
+     - as in func
+   * - shift, FF
+     - n/a
+     - -35.6 (644)
+     - as in func
+
+Two sections were added to the script for the design review's C5 and C6. Behind the 208 clock gates (the top's 204
+row gates, 19 for each result FIFO and 128 in the miss queue, and each partition's pipeline gate) sit 16,388 registers and SRAMs; the
+widest spread of clock arrival behind one gate is 56.4 ps at SS and 33.6 ps at FF, both at a partition's
+pipeline gate, and hold at their inputs is +25.5 ps at SS and +6.5 ps at FF. With its case analysis lifted,
+``scan_en`` reaches all 23,138 scan enables of flops and gates within 1,280.2 ps at SS and 897.0 ps at FF of
+the clock edge, against the 10 ns shift cycle that the specification asks the tester to leave for it
+(``runs/excerpts/tmu/toproute6_flat_grt.txt``). The first run of the shift cases found no arrival at any scan
+enable, because the arrivals were read before a search had run with the case lifted; the script now searches
+first, and the shift cases were run again. On bad inputs each section fails the run: with one flop's scan
+enable tied to 0 in a copy of the netlist, "scan_en reaches 23137 of 23138 scan enables"; with every gate's
+output left open in copies of both netlists, "no clock gate with registers found" (shift mode at SS).
+
+Unchecked: the top's routed timing, IR drop, DRC, LVS and its full sign-off, and the flat timing on routed
+parasitics.

@@ -43,6 +43,8 @@ if {![info exists ::env(FLAT_CASE)]} {
   set boundary {}
   set budgets {}
   set verdicts {}
+  set gated {}
+  set settling {}
   foreach case $cases {
     set result [file join $out [string map {: _} $case].txt]
     set verdict ""
@@ -53,6 +55,8 @@ if {![info exists ::env(FLAT_CASE)]} {
           FIGURE { lappend figures [lrange $line 1 end] }
           BOUNDARY { lappend boundary [lrange $line 1 end] }
           BUDGET { lappend budgets [lrange $line 1 end] }
+          GATED { lappend gated [lrange $line 1 end] }
+          SCANEN { lappend settling [lrange $line 1 end] }
           VERDICT { set verdict [lrange $line 1 end] }
         }
       }
@@ -81,6 +85,16 @@ if {![info exists ::env(FLAT_CASE)]} {
   puts [format "%-6s %-6s %-6s %-8s %-5s %10s" mode corner check where way slack(ps)]
   foreach row $boundary {
     puts [format "%-6s %-6s %-6s %-8s %-5s %10.1f" {*}$row]
+  }
+  puts "\nclock gates: the spread of clock arrival at the registers behind each, and hold at their inputs"
+  puts [format "%-6s %-6s %6s %10s %16s %10s" mode corner gates registers widest(ps) hold(ps)]
+  foreach row $gated {
+    puts [format "%-6s %-6s %6d %10d %16.1f %10.1f" {*}$row]
+  }
+  puts "\nscan_en settling, with its case analysis lifted"
+  puts [format "%-6s %-6s %8s %12s %16s" mode corner enables latest(ps) shift(ps)]
+  foreach row $settling {
+    puts [format "%-6s %-6s %8d %12.1f %16.1f" {*}$row]
   }
   puts ""
   foreach verdict $verdicts {
@@ -381,6 +395,131 @@ foreach side $checks {
   puts "\n[string toupper [dict get {max setup min hold} $side]] ACROSS THE BOUNDARY"
   report_checks -path_delay $side -through $crossing -group_path_count 3 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1
+}
+
+# GATED CLOCKS
+# Each clock gate's output is followed through the tree's buffers to its registers. The spread of their
+# late clock arrival and the worst hold at their inputs show the gated nets' balance (design review, C6).
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clocks [get_full_name $pin] 1
+}
+proc gated_registers {net} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $::register_clocks [get_full_name $pin]]} {
+      lappend found $cell
+    } elseif {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+      foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend found {*}[gated_registers [get_nets -of_objects $out]]
+      }
+    }
+  }
+  return $found
+}
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+set gated_count 0
+set gated_cells {}
+set widest_spread 0.0
+set widest_gate ""
+foreach gate $gates {
+  set registers [gated_registers [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+  if {![llength $registers]} continue
+  incr gated_count
+  set times {}
+  foreach cell $registers {
+    lappend gated_cells $cell
+    foreach pin [get_pins -of_objects $cell] {
+      if {[dict exists $register_clocks [get_full_name $pin]]} {
+        set time [late_arrival $pin]
+        if {$time ne ""} {
+          lappend times [expr {$time * 1e12}]
+        }
+      }
+    }
+  }
+  if {[llength $times] != [llength $registers]} {
+    lappend problems "registers behind [get_full_name $gate] without a clock arrival"
+    continue
+  }
+  set times [lsort -real $times]
+  set spread [expr {[lindex $times end] - [lindex $times 0]}]
+  if {$spread > $widest_spread} {
+    set widest_spread $spread
+    set widest_gate [get_full_name $gate]
+  }
+}
+if {!$gated_count} {
+  lappend problems "no clock gate with registers found"
+} else {
+  set gated_inputs {}
+  foreach cell $gated_cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![dict exists $register_clocks [get_full_name $pin]]} {
+        lappend gated_inputs $pin
+      }
+    }
+  }
+  set ends [find_timing_paths -path_delay min -to $gated_inputs -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    lappend problems "no hold path into the gated registers"
+  } else {
+    set end [lindex $ends 0]
+    set gated_hold [sta::time_sta_ui [$end slack]]
+    puts $result [format "GATED %s %s %d %d %.1f %.1f" $mode $corner $gated_count [llength $gated_cells] \
+                    $widest_spread $gated_hold]
+    puts [format "\ngated clocks: %d gates, %d registers, widest spread %.1f ps (%s), worst hold %.1f ps at %s" \
+            $gated_count [llength $gated_cells] $widest_spread $widest_gate $gated_hold [get_full_name [$end pin]]]
+  }
+}
+
+# SCAN ENABLE SETTLING
+# Both modes hold scan_en by case analysis, so its tree is timed here on its own, with the case lifted:
+# the latest arrival at the scan enable of every scan flop and clock gate, against the shift period that
+# the tester lets it settle for (specification, Test and clock gating; design review, C5).
+proc latest_arrival {pin} {
+  set latest ""
+  foreach edge {rise fall} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+    while {[$paths has_next]} {
+      set time [[$paths next] arrival]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+if {$mode eq "shift"} {
+  set shift_period [get_property [get_clocks clk] period]
+  unset_case_analysis [get_ports scan_en]
+  # A path search brings the arrivals up to date after the case is lifted.
+  find_timing_paths -path_delay max -from [get_ports scan_en] -group_path_count 1
+  set enables [get_pins -hierarchical -quiet */SE]
+  set latest ""
+  set unreached 0
+  foreach pin $enables {
+    set time [latest_arrival $pin]
+    if {$time eq ""} {
+      incr unreached
+    } elseif {$latest eq "" || $time > $latest} {
+      set latest $time
+      set latest_pin [get_full_name $pin]
+    }
+  }
+  if {$latest eq "" || $unreached} {
+    lappend problems "scan_en reaches [expr {[llength $enables] - $unreached}] of [llength $enables] scan enables"
+  } else {
+    set latest [expr {$latest * 1e12}]
+    puts $result [format "SCANEN %s %s %d %.1f %.1f" $mode $corner [llength $enables] $latest $shift_period]
+    puts [format "scan_en settles at %d scan enables %.1f ps after the clock edge (latest %s), against a shift period of %.1f ps" \
+            [llength $enables] $latest $latest_pin $shift_period]
+    if {$latest >= $shift_period} {
+      lappend problems [format "scan_en settles after a shift period (%.1f ps)" $latest]
+    }
+  }
 }
 
 # VERDICT

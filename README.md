@@ -59,9 +59,11 @@ committed RTL, and top-level figures from the runs named.
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
 | Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its tree with the final partition (toproute5) | scan-sim |
 | Four-state reset simulation, control outputs known after reset | none unknown | none unknown, RTL; six power-up states agree at gate level (toproute5) | reset-sim |
-| `tmu` routed setup and hold at SS and FF, both modes | slack 0 | not measured: the top is not routed | |
+| `tmu` routed setup and hold at SS and FF, both modes | slack 0 | not measured: the top's detailed route has not finished | toproute6 |
 | `tmu` static IR drop | at most 2.0% | not measured on a routed top | |
-| Flat timing across both levels | slack 0 | not measured on final data; -6.1 ps setup and -20.0 ps hold on a preview | flat-sta, toproute4 |
+| Flat timing across both levels | slack 0 | not measured on routed data; at the top's global routing with estimated parasitics, before its routed ECO: setup -11.6 ps (func SS), hold -26.8 ps (SS) and -35.6 ps (FF), at ports and partition outputs | flat-sta, toproute6 |
+| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS), hold +25.5 ps (SS) and +6.5 ps (FF), at global routing | flat-sta, toproute6 |
+| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,280.2 ps (SS), 897.0 ps (FF), at global routing | flat-sta, toproute6 |
 | DRC and LVS of `tmu` | clean | not run | |
 
 ## State
@@ -72,21 +74,29 @@ finding or a failing test, named in its commit.
 
 The partition `tmu_pipe` is signed off: its full `signoff run` on the routed database ends in SIGNOFF PASS.
 The top `tmu` has scan chains, a clock tree balanced to the partition's insertion delay and a global route
-without overflow, but no detailed route yet, so it has no GDS and no full sign-off run, and the design as a
-whole is not signed off.
+without overflow, but its detailed route has not finished in any run, so it has no GDS and no full sign-off
+run, and the design as a whole is not signed off.
 
 Open items and known weaknesses:
 
-- The top's detailed route took more than 50 minutes for 60% of its first pass on 4 threads, and was stopped.
-  Its run used the partition's route2 views, which the final partition (route3 with its ECO) replaced. The
-  rebuild on the final views (toproute5) stops at global routing, with no overflow.
+- The top's detailed route does not converge within a working session. In toproute6 (both levels rebuilt
+  from an empty folder, 14 threads for the route) passes 0 to 2 took 36, 46 and 38 minutes and left 21,714,
+  3,675 and 3,180 violations, most of them end-of-line keep-outs, shorts and spacing on M2 and M3, where
+  global routing uses 49% of the tracks. Lowering M2 and M3 use at global routing is the next change, judged
+  there before a detailed route.
 - At toproute5's global route, the functional mode with placement parasitics misses setup at one endpoint,
   `l1_req_valid`, by 10.8 ps, through the reset gating of that port, and hold at SS by 19.5 ps before the
-  routed repair. With the flow's constraints, where `scan_en` is free, the `scan_en` tree reads -445 ps;
-  sign-off holds `scan_en` in both modes and never times that tree.
-- Flat timing has run only on a preview (the top after its tree with the route2 partition): -6.1 ps setup
-  on partition scan ports at their 500 ps budget and -20.0 ps hold at input ports at FF. The flat session
-  takes the mean clock arrival of all registers as the port reference, 22 ps away from the top's own.
+  routed repair, which `flow/tmu/eco.tcl` makes with `scan_en` held at 0 for setup. With the flow's
+  constraints, where `scan_en` is free, the `scan_en` tree reads -445 ps; sign-off holds `scan_en` in both
+  modes and never times that tree.
+- Flat timing has run only on previews. At toproute6's global routing, with the top's parasitics estimated
+  from placement and before its routed ECO: setup -11.6 ps at output ports and -7.7 ps at `u_pipe1`'s
+  outputs (func SS), hold -26.8 ps (SS) and -35.6 ps (FF) at input ports and down to -9.5 ps at partition
+  outputs (FF). The flat session takes the mean clock arrival of all registers as the port reference, 17 to
+  35 ps away from the top's own.
+- The gated clock nets (C6) and the settling of `scan_en` (C5) are measured only at global routing, by
+  sections of the flat timing script: 208 gates with hold +6.5 ps at FF and a widest arrival spread of 56.4
+  ps at SS, and `scan_en` at every scan enable within 1,280.2 ps of a 10 ns shift cycle.
 - The gate-level reset simulation in four-state logic goes unknown at the first configuration beat through X
   pessimism in the miss queue's state logic (a next state of (QN | a) & (!QN | b) with a = b = 0), so the
   four-state check runs on the RTL. At gate level, six random power-up states of the top after its tree
@@ -108,7 +118,7 @@ Open items and known weaknesses:
 - The supply bump pattern of the top's IR analysis (a 50 um grid per rail under 16 um pads) is the project's
   assumption.
 - The review findings C4 (replay power), C5 (`scan_en` settling at the row gates, untimed in sign-off) and
-  C6 (gated clock skew and hold at the top, open until the top is routed) stay open.
+  C6 (gated clock skew and hold at the top) stay open; C5 and C6 wait for the routed top.
 - The lookup model checks one set, two probe positions and two queue entries, and the message model has no
   eviction.
 - A hit takes 17 cycles, one more than the plan's 16, and `l1_req_valid` is gated by the synchronised reset
@@ -141,6 +151,6 @@ Open items and known weaknesses:
 | `make top-grt`, `make top-route`, `make top-eco` | `tmu` through global routing, detailed routing and its ECO, on the partition's views |
 | `make feeds` | The partition's IR feed points from the top's floorplan (`signoff/tmu_pipe_feeds.toml`) |
 | `make reset-sim`, `make scan-sim` | Four-state reset simulation of the RTL, scan shift simulation of the final netlists |
-| `make flat-sta`, `make layout-report` | Flat timing across both levels, and each level's physical report |
+| `make flat-sta`, `make layout-report` | Flat timing across both levels with the gated clock nets and `scan_en` settling, and each level's physical report |
 | `make signoff` | Both levels to GDS, `signoff run` at each, then the project's own checks |
 | `make early` | `signoff run --early` on both placed levels |
