@@ -218,7 +218,7 @@ with each corner's SPEF. Hold is at the fast corner.
      - -19.3 (flat, func)
      - -35.6 (flat, FF)
      - 0
-     - 21,714, 3,675, 3,180 after passes 0 to 2
+     - 21,714 after pass 0, 224 after pass 7, unfinished
      - both levels rebuilt from an empty folder; 14 threads for the route
      - ``tmu_route.rst``
 

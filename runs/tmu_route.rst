@@ -107,11 +107,13 @@ to global routing and 14 for its detailed route. The top's tree gives the balanc
 47 to 65 ps ahead of the top's mean at SS, 12 to 27 ps at FF; 2,849 hold buffers) and global routing again has
 no overflow, with the layer use of toproute5.
 
-The detailed route does not converge in the time that a session leaves. Pass 0 took 36 minutes and left
-21,714 violations, two thirds of them on M2 and M3: end-of-line keep-outs (4,644 on M2), shorts (1,936 on M2)
-and spacing. Passes 1 and 2 took 46 and 38 minutes and left 3,675 and 3,180; pass 3 was at 1,010 after 26
-minutes when this record was written (``runs/excerpts/tmu/toproute6_droute.txt``). The partition's own route
-needed 38 minutes in all for 10,154 violations after pass 0. So the top's standard-cell area, where 46,670 nets
+The detailed route did not finish in the time that a session leaves. Pass 0 took 36 minutes and left 21,714
+violations, two thirds of them on M2 and M3: end-of-line keep-outs (4,644 on M2), shorts (1,936 on M2) and
+spacing. Passes 1 to 3 took 46, 38 and 36 minutes and left 3,675, 3,180 and 423; passes 4 to 7 took 10, 4, 3
+and 1 minutes and stalled at 224, all on M3 and M4 (73 shorts and 74 end-of-line keep-outs on M4). The run
+was still in its later passes, 3 hours in, when this record was written, so the top has no routed database
+from it (``runs/excerpts/tmu/toproute6_droute.txt``). Where the 224 lie is not known until the router writes
+its marker file. The partition's own route needed 38 minutes in all for 10,154 violations after pass 0. So the top's standard-cell area, where 46,670 nets
 use 49% of M2 and M3 at global routing, is what makes the top slow: lower M2 and M3 use at global routing (a
 higher layer adjustment there, or a lower placement density in the spine) is the next run's change, judged at
 global routing.

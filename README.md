@@ -79,11 +79,11 @@ run, and the design as a whole is not signed off.
 
 Open items and known weaknesses:
 
-- The top's detailed route does not converge within a working session. In toproute6 (both levels rebuilt
-  from an empty folder, 14 threads for the route) passes 0 to 2 took 36, 46 and 38 minutes and left 21,714,
-  3,675 and 3,180 violations, most of them end-of-line keep-outs, shorts and spacing on M2 and M3, where
-  global routing uses 49% of the tracks. Lowering M2 and M3 use at global routing is the next change, judged
-  there before a detailed route.
+- The top's detailed route has not finished within a working session. In toproute6 (both levels rebuilt
+  from an empty folder, 14 threads for the route) passes 0 to 3 took 36, 46, 38 and 36 minutes and left
+  21,714, 3,675, 3,180 and 423 violations, at first mostly end-of-line keep-outs, shorts and spacing on M2
+  and M3, where global routing uses 49% of the tracks; passes 4 to 7 stalled at 224, all on M3 and M4.
+  Lowering M2 and M3 use at global routing is the next change, judged there before a detailed route.
 - At toproute5's global route, the functional mode with placement parasitics misses setup at one endpoint,
   `l1_req_valid`, by 10.8 ps, through the reset gating of that port, and hold at SS by 19.5 ps before the
   routed repair, which `flow/tmu/eco.tcl` makes with `scan_en` held at 0 for setup. With the flow's
