@@ -107,7 +107,7 @@ to global routing and 14 for its detailed route. The top's tree gives the balanc
 47 to 65 ps ahead of the top's mean at SS, 12 to 27 ps at FF; 2,849 hold buffers) and global routing again has
 no overflow, with the layer use of toproute5.
 
-The detailed route did not finish in the time that a session leaves. Pass 0 took 36 minutes and left 21,714
+The detailed route had not finished after three hours. Pass 0 took 36 minutes and left 21,714
 violations, two thirds of them on M2 and M3: end-of-line keep-outs (4,644 on M2), shorts (1,936 on M2) and
 spacing. Passes 1 to 3 took 46, 38 and 36 minutes and left 3,675, 3,180 and 423; passes 4 to 7 took 10, 4, 3
 and 1 minutes and stalled at 224, all on M3 and M4 (73 shorts and 74 end-of-line keep-outs on M4). The run

@@ -79,7 +79,7 @@ run, and the design as a whole is not signed off.
 
 Open items and known weaknesses:
 
-- The top's detailed route has not finished within a working session. In toproute6 (both levels rebuilt
+- The top's detailed route has not finished in any run. In toproute6 (both levels rebuilt
   from an empty folder, 14 threads for the route) passes 0 to 3 took 36, 46, 38 and 36 minutes and left
   21,714, 3,675, 3,180 and 423 violations, at first mostly end-of-line keep-outs, shorts and spacing on M2
   and M3, where global routing uses 49% of the tracks; passes 4 to 7 stalled at 224, all on M3 and M4.
