@@ -128,7 +128,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # GLOBAL ROUTE
 # Global route without repair, which the tree stage and the ECO on the routed database take over.
-$(eval $(call top_stamp,grt,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/tmu/config.mk flow/tmu/route.mk))
+$(eval $(call top_stamp,grt,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/tmu/config.mk flow/tmu/route.mk flow/tmu/grt_layers.tcl))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha
 	$(TOP_ORFS) do-5_1_grt

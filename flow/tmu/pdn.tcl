@@ -5,13 +5,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
-# M1 and M2 rails with M5 straps feed the spine and the channel. M6 runs at 5.4 um over the whole
+# M1 and M2 rails with M5 straps feed the spine and the channel. The first M5 pair stands 2.7 um in
+# from the west edge: at 0.3 um its via stacks down to M2 put supply pads on M3 and M4 in front of
+# the west ports' M4 pins, and the detailed route stalled there with over 200 shorts and spacing
+# violations. The east edge keeps about 1.7 um between the last pair and its pins. M6 runs at 5.4 um over the whole
 # die, which puts a strap within 2.7 um of every point of the partitions' SRAM bands. M7 to M9 carry
 # the current down from the supply bumps on M9.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0

@@ -3,6 +3,7 @@
 # insertion reroutes nets incrementally, and it stalled once. The tree stage repairs with a 20 ps setup
 # margin instead, and the routed database gets a repair of its own where sign-off asks for one.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL   = $(TMU_FLOW)/grt_layers.tcl
 
 # FINAL REPORT AND GDS
 # The partitions come in as the partition's own GDS. The staging SRAMs have none.
