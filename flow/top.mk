@@ -45,6 +45,7 @@ $(eval $(call top_stamp,synth,$(TOP_VERILOG) $(TOP_SDC) $(TOP_VIEWS) flow/tmu/co
 # With the partition flow in the same make, its views are brought up to date first.
 ifeq ($(PIPE_VIEWS),$(PIPE_BASE))
 $(TOP_STAMPS)/synth.sha: pipe-views
+$(TOP_VIEWS): pipe-views ;
 endif
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
