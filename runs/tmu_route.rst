@@ -112,11 +112,18 @@ violations, two thirds of them on M2 and M3: end-of-line keep-outs (4,644 on M2)
 spacing. Passes 1 to 3 took 46, 38 and 36 minutes and left 3,675, 3,180 and 423; passes 4 to 7 took 10, 4, 3
 and 1 minutes and stalled at 224, all on M3 and M4 (73 shorts and 74 end-of-line keep-outs on M4). The run
 was still in its later passes, 3 hours in, when this record was written, so the top has no routed database
-from it (``runs/excerpts/tmu/toproute6_droute.txt``). Where the 224 lie is not known until the router writes
-its marker file. The partition's own route needed 38 minutes in all for 10,154 violations after pass 0. So the top's standard-cell area, where 46,670 nets
-use 49% of M2 and M3 at global routing, is what makes the top slow: lower M2 and M3 use at global routing (a
-higher layer adjustment there, or a lower placement density in the spine) is the next run's change, judged at
-global routing.
+from it (``runs/excerpts/tmu/toproute6_droute.txt``). The partition's own route needed 38 minutes in all for
+10,154 violations after pass 0, so the top's standard-cell area, where 46,670 nets use 49% of M2 and M3 at
+global routing, is what makes its first passes slow.
+
+The router's marker file of a later pass (``5_route_drc.rpt-5.rpt``, 226 violations) was read after the
+record above: about 220 of the 226 lie at x below 0.6 um on the west edge, between y = 80 and 140 um, on M3
+and M4. There the west ports' pins (``req_data``, ``res_data``, ``scan_in`` and ``scan_out``, M4 pins from x = 0
+to 0.4 um on every other M4 track) face the VDD and VSS pads that the via stacks of the top grid's first M5
+strap pair, 0.3 um from the edge, put on M3 and M4 on their way down to the M2 rails. The east edge, where
+the last pair stands about 4.7 um from the pins, had none. The plateau is a pin-access conflict of the
+grid, not congestion; toproute7 moves the first pair 2.7 um in and, for the slow first passes, reserves more
+of M2 (0.50) and M3 (0.40) at global routing.
 
 Flat timing, gated clocks and ``scan_en`` at global routing (toproute6)
 -----------------------------------------------------------------------

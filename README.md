@@ -83,7 +83,10 @@ Open items and known weaknesses:
   from an empty folder, 14 threads for the route) passes 0 to 3 took 36, 46, 38 and 36 minutes and left
   21,714, 3,675, 3,180 and 423 violations, at first mostly end-of-line keep-outs, shorts and spacing on M2
   and M3, where global routing uses 49% of the tracks; passes 4 to 7 stalled at 224, all on M3 and M4.
-  Lowering M2 and M3 use at global routing is the next change, judged there before a detailed route.
+  The last pass's report puts about 220 of the 226 violations within 0.6 um of the west edge, between the
+  west ports' M4 pins and the supply pads that the first M5 strap pair's via stacks put on M3 and M4 at
+  0.3 um from the edge. toproute7 moves that pair 2.7 um in and reserves more of M2 and M3 at global
+  routing (`flow/tmu/grt_layers.tcl`).
 - At toproute5's global route, the functional mode with placement parasitics misses setup at one endpoint,
   `l1_req_valid`, by 10.8 ps, through the reset gating of that port, and hold at SS by 19.5 ps before the
   routed repair, which `flow/tmu/eco.tcl` makes with `scan_en` held at 0 for setup. With the flow's
