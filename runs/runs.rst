@@ -221,8 +221,18 @@ with each corner's SPEF. Hold is at the fast corner.
      - 21,714 after pass 0, 224 after pass 7, unfinished
      - both levels rebuilt from an empty folder; 14 threads for the route
      - ``tmu_route.rst``
+   * - toproute7
+     - tmu
+     - detailed route, not finished
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 17,538 after pass 0, 14 after pass 6, unfinished; none at the west edge
+     - both levels rebuilt; first M5 pair 2.7 um off the west edge; M2 and M3 reserved at global routing
+     - ``tmu_route.rst``
 
-The last row was made by ``make top-place`` from the committed files after the result credits went from 18 to
+The row top8 was made by ``make top-place`` from the committed files after the result credits went from 18 to
 19 (the review's finding C1). The partition's stages were found unchanged by content and not rerun.
 
 The flow SDC leaves ``scan_en`` free, so its worst path is often the scan enable tree. The func column holds it

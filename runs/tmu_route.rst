@@ -2,7 +2,7 @@ tmu from placement towards GDS
 ==============================
 
 The top's back end adds scan stitching, a clock tree balanced to the partition and routing on M1 to M7. Four
-runs on 4 threads found the problems below, and a fifth and sixth rebuilt the top on the final partition.
+runs on 4 threads found the problems below, and a fifth to seventh rebuilt the top on the final partition.
 None has finished a detailed route, so the top has no GDS and no full sign-off yet.
 
 Partition views at the tree
@@ -171,3 +171,83 @@ output left open in copies of both netlists, "no clock gate with registers found
 
 Unchecked: the top's routed timing, IR drop, DRC, LVS and its full sign-off, and the flat timing on routed
 parasitics.
+
+West-edge grid and global-route layers (toproute7)
+--------------------------------------------------
+
+toproute7 rebuilt both levels from the committed files into an empty build folder, with the top grid's
+first M5 pair moved from 0.3 to 2.7 um off the west edge and global routing reserving 50% of M2 and 40% of
+M3 (``flow/tmu/grt_layers.tcl``). The partition came out as in route3 and toproute6: its full sign-off
+again ended in SIGNOFF PASS with the same figures (28 checks with this version of ``signoff``; setup
++25.9 ps, hold +8.6 ps, 55.1 mW), and its feed points, written again from toproute7's floorplan, are the
+same points. The top's tree gives the balance of toproute6: the partitions' flops lead the top's mean by 47
+to 66 ps at SS and 12 to 28 ps at FF, and the staging SRAMs by 46 and 28 ps.
+
+Global routing has no overflow. Against toproute5, M2 carries 25% less demand and M3 12% less, and M4 and
+M5 16% and 18% more (``runs/excerpts/tmu/toproute7_grt_congestion.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Demand (global-route units)
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - toproute5
+     - 153,886
+     - 227,379
+     - 155,508
+     - 128,011
+     - 137,362
+     - 90,677
+   * - toproute7
+     - 116,122
+     - 199,474
+     - 180,232
+     - 151,688
+     - 149,931
+     - 100,359
+
+The detailed route on 14 threads left fewer violations than toproute6 after each pass
+(``runs/excerpts/tmu/toproute7_droute.txt``, written by ``scripts/droute_excerpt.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - toproute6
+     - toproute7
+   * - 0
+     - 21,714 (36 min)
+     - 17,538 (40 min)
+   * - 1
+     - 3,675 (46 min)
+     - 2,620 (39 min)
+   * - 2
+     - 3,180 (38 min)
+     - 1,904 (34 min)
+   * - 3
+     - 423 (36 min)
+     - 69 (21 min)
+   * - 4
+     - 247 (10 min)
+     - 15 (5 min)
+   * - 5
+     - 226 (4 min)
+     - 14 (2 min)
+   * - 6
+     - 224 (3 min)
+     - 14 (1 min)
+
+The router's marker file after pass 5 has nothing at the west edge. Of its 14 violations, seven are
+rechecks of one net, ``net10571``, stacked from M2 to M5 at (100.2, 115.5) um in the spine; five are M3
+spacing between a signal and a VDD or VSS shape, four of them in the spine between x = 62 and 84 um and one
+at x = 272.9 um, 2.1 um from the east edge, where the last M5 pair now stands; the other two are end-of-line
+rules at the first of those places. The route was in its stubborn-tile passes, 2 hours 25 minutes in, when
+this record was written, so no routed database of toproute7 is recorded:
+the top's routed timing, IR drop, DRC, LVS, flat timing on routed parasitics and full sign-off are still
+unmeasured. The next run starts from toproute7's global route, whose inputs are committed; if its detailed
+route stops short of zero, the scripted ECO on the routed database reroutes the few nets left.

@@ -41,7 +41,7 @@ committed RTL, and top-level figures from the runs named.
 | Mutants caught, all and control, `tmu` | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | signoff mutants |
 | Mutants caught, all and control, `tmu_pipe` | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | route3 sign-off |
 | Protocol models, no lost miss, no duplicate key, order, no deadlock | no error | no error, 7.0 M and 1.2 M states | `make model` |
-| `tmu_pipe` full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | route3 |
+| `tmu_pipe` full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (route3); 28 checks, same figures, in the rebuild of toproute7 | route3, toproute7 |
 | `tmu_pipe` setup, func, SS / TT / FF | slack 0 | +25.9 / +141.7 / +189.9 ps | route3 |
 | `tmu_pipe` hold, func and shift, SS / TT / FF | slack 0 | +29.1 / +16.8 / +8.6 ps | route3 |
 | `tmu_pipe` port-register skew | at most 47.2 ps | 17.6 ps | route3 |
@@ -86,7 +86,12 @@ Open items and known weaknesses:
   The last pass's report puts about 220 of the 226 violations within 0.6 um of the west edge, between the
   west ports' M4 pins and the supply pads that the first M5 strap pair's via stacks put on M3 and M4 at
   0.3 um from the edge. toproute7 moves that pair 2.7 um in and reserves more of M2 and M3 at global
-  routing (`flow/tmu/grt_layers.tcl`).
+  routing (`flow/tmu/grt_layers.tcl`); its passes 0 to 6 left fewer violations than toproute6's
+  (17,538, 2,620, 1,904, 69, 15, 14 and 14, against 21,714 to 224), and the marker file after pass 5 has
+    none at the west edge. The 14 left are in the spine and one 2.1 um from the east edge. The route
+  was still in its stubborn-tile passes when its record was written, so no routed top is recorded. A full
+  rebuild takes about 95 minutes for the partition, 65 for the top up to global routing and two and a half
+  hours or more for the top's detailed route.
 - At toproute5's global route, the functional mode with placement parasitics misses setup at one endpoint,
   `l1_req_valid`, by 10.8 ps, through the reset gating of that port, and hold at SS by 19.5 ps before the
   routed repair, which `flow/tmu/eco.tcl` makes with `scan_en` held at 0 for setup. With the flow's
@@ -138,7 +143,7 @@ Open items and known weaknesses:
 | `model/` | Bit-exact reference model, case generator, Murphi protocol models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks of both levels |
-| `scripts/` | Approved cell list, cell audit, flow gate and floorplan checks |
+| `scripts/` | Approved cell list, cell audit, flow gate and floorplan checks, the project's own sign-off scripts, and the excerpt writer for detailed-route logs |
 | `signoff/` | Sign-off configuration, with the specification's limits |
 | `doc/` | Specification, interface, cache protocol, decode, design review |
 | `runs/` | Run table, run records and layout pictures |
