@@ -223,12 +223,12 @@ with each corner's SPEF. Hold is at the fast corner.
      - ``tmu_route.rst``
    * - toproute7
      - tmu
-     - detailed route, not finished
+     - detailed route
      - not measured
      - not measured
      - not measured
      - 0
-     - 17,538 after pass 0, 14 after pass 6, unfinished; none at the west edge
+     - 17,538 after pass 0, 0 after pass 7
      - both levels rebuilt; first M5 pair 2.7 um off the west edge; M2 and M3 reserved at global routing
      - ``tmu_route.rst``
 

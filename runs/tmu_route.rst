@@ -3,7 +3,7 @@ tmu from placement towards GDS
 
 The top's back end adds scan stitching, a clock tree balanced to the partition and routing on M1 to M7. Four
 runs on 4 threads found the problems below, and a fifth to seventh rebuilt the top on the final partition.
-None has finished a detailed route, so the top has no GDS and no full sign-off yet.
+The seventh is the first to finish a detailed route; the top has no full sign-off yet.
 
 Partition views at the tree
 ---------------------------
@@ -241,13 +241,18 @@ The detailed route on 14 threads left fewer violations than toproute6 after each
    * - 6
      - 224 (3 min)
      - 14 (1 min)
+   * - 7
+     - still 224 when stopped
+     - 0 (22 min)
 
 The router's marker file after pass 5 has nothing at the west edge. Of its 14 violations, seven are
 rechecks of one net, ``net10571``, stacked from M2 to M5 at (100.2, 115.5) um in the spine; five are M3
 spacing between a signal and a VDD or VSS shape, four of them in the spine between x = 62 and 84 um and one
 at x = 272.9 um, 2.1 um from the east edge, where the last M5 pair now stands; the other two are end-of-line
-rules at the first of those places. The route was in its stubborn-tile passes, 2 hours 25 minutes in, when
-this record was written, so no routed database of toproute7 is recorded:
-the top's routed timing, IR drop, DRC, LVS, flat timing on routed parasitics and full sign-off are still
-unmeasured. The next run starts from toproute7's global route, whose inputs are committed; if its detailed
-route stops short of zero, the scripted ECO on the routed database reroutes the few nets left.
+rules at the first of those places. Pass 7, on stubborn tiles, cleared all 14: the detailed route of
+toproute7 finished with no violation in 2 hours 44 minutes. This record was written while the final stages
+(the report of each corner and the merged GDS) ran, so the top's routed timing, IR drop, DRC, LVS, flat
+timing on routed parasitics and full sign-off are still unmeasured. The flow's own report of the routed
+database, with ``scan_en`` free, reads -172.3 ps worst and -2,872.7 ps total
+(``6_finish.rpt``), where the ``scan_en`` tree led every earlier top run; sign-off holds ``scan_en`` in
+both modes.

@@ -59,7 +59,7 @@ committed RTL, and top-level figures from the runs named.
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
 | Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its tree with the final partition (toproute5) | scan-sim |
 | Four-state reset simulation, control outputs known after reset | none unknown | none unknown, RTL; six power-up states agree at gate level (toproute5) | reset-sim |
-| `tmu` routed setup and hold at SS and FF, both modes | slack 0 | not measured: the top's detailed route has not finished | toproute6 |
+| `tmu` routed setup and hold at SS and FF, both modes | slack 0 | not measured: toproute7's detailed route finished clean (0 violations after pass 7), its corner reports and sign-off not yet recorded | toproute7 |
 | `tmu` static IR drop | at most 2.0% | not measured on a routed top | |
 | Flat timing across both levels | slack 0 | not measured on routed data; at the top's global routing with estimated parasitics, before its routed ECO: setup -11.6 ps (func SS), hold -26.8 ps (SS) and -35.6 ps (FF), at ports and partition outputs | flat-sta, toproute6 |
 | Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS), hold +25.5 ps (SS) and +6.5 ps (FF), at global routing | flat-sta, toproute6 |
@@ -74,24 +74,26 @@ finding or a failing test, named in its commit.
 
 The partition `tmu_pipe` is signed off: its full `signoff run` on the routed database ends in SIGNOFF PASS.
 The top `tmu` has scan chains, a clock tree balanced to the partition's insertion delay and a global route
-without overflow, but its detailed route has not finished in any run, so it has no GDS and no full sign-off
-run, and the design as a whole is not signed off.
+without overflow, and in toproute7 a detailed route with no violation; its GDS, routed timing and full
+sign-off run are not yet recorded, and the design as a whole is not signed off.
 
 Open items and known weaknesses:
 
-- The top's detailed route has not finished in any run. In toproute6 (both levels rebuilt
+- The top's detailed route finished first in toproute7. In toproute6 (both levels rebuilt
   from an empty folder, 14 threads for the route) passes 0 to 3 took 36, 46, 38 and 36 minutes and left
   21,714, 3,675, 3,180 and 423 violations, at first mostly end-of-line keep-outs, shorts and spacing on M2
   and M3, where global routing uses 49% of the tracks; passes 4 to 7 stalled at 224, all on M3 and M4.
   The last pass's report puts about 220 of the 226 violations within 0.6 um of the west edge, between the
   west ports' M4 pins and the supply pads that the first M5 strap pair's via stacks put on M3 and M4 at
   0.3 um from the edge. toproute7 moves that pair 2.7 um in and reserves more of M2 and M3 at global
-  routing (`flow/tmu/grt_layers.tcl`); its passes 0 to 6 left fewer violations than toproute6's
-  (17,538, 2,620, 1,904, 69, 15, 14 and 14, against 21,714 to 224), and the marker file after pass 5 has
-    none at the west edge. The 14 left are in the spine and one 2.1 um from the east edge. The route
-  was still in its stubborn-tile passes when its record was written, so no routed top is recorded. A full
-  rebuild takes about 95 minutes for the partition, 65 for the top up to global routing and two and a half
-  hours or more for the top's detailed route.
+  routing (`flow/tmu/grt_layers.tcl`). Its detailed route finished with no violation after pass 7, in
+  2 hours 44 minutes on 14 threads (17,538, 2,620, 1,904, 69, 15, 14, 14 and 0 violations), with none at
+  the west edge after pass 5. Its final stages (report of each corner, GDS) were still running when this
+  was written, so the top's routed timing, IR drop, DRC, LVS, flat timing on routed parasitics and full
+  sign-off are not yet measured; the flow's own report of the routed top, with `scan_en` free, reads
+  -172.3 ps worst and -2,872.7 ps total at SS, where the `scan_en` tree led every earlier top run. A full
+  rebuild takes about 95 minutes for the partition, 65 for the top up to global routing and 2 hours 45
+  minutes for the top's detailed route.
 - At toproute5's global route, the functional mode with placement parasitics misses setup at one endpoint,
   `l1_req_valid`, by 10.8 ps, through the reset gating of that port, and hold at SS by 19.5 ps before the
   routed repair, which `flow/tmu/eco.tcl` makes with `scan_en` held at 0 for setup. With the flow's
