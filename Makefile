@@ -63,16 +63,21 @@ feeds: top-floorplan
 reset-sim:
 	python3 scripts/reset_sim.py rtl
 
+# The top's final database is the routed ECO's (TOP_VARIANT = eco) or, with TOP_VARIANT = base, the
+# routed database itself. The sign-off run, the flat timing and the reports below read the same one.
+TOP_VARIANT ?= eco
+TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/tmu/$(TOP_VARIANT)
+
 scan-sim:
-	python3 scripts/scan_shift_sim.py all
+	python3 scripts/scan_shift_sim.py all --top-netlist $(TOP_FINAL_RESULTS)/6_final.v
 
 flat-sta:
-	FLAT_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v sta -no_init -no_splash -exit scripts/flat_sta.tcl
+	FLAT_TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v sta -no_init -no_splash -exit scripts/flat_sta.tcl
 
 layout-report:
 	LAYOUT_LEVEL=tmu_pipe LAYOUT_DB=$(PIPE_ECO_RESULTS)/6_final.odb \
 	  openroad -no_init -no_splash -exit scripts/layout_report.tcl
-	LAYOUT_LEVEL=tmu LAYOUT_DB=$(TOP_ECO_RESULTS)/6_final.odb \
+	LAYOUT_LEVEL=tmu LAYOUT_DB=$(TOP_FINAL_RESULTS)/6_final.odb \
 	  openroad -no_init -no_splash -exit scripts/layout_report.tcl
 
 # SIGN-OFF OF BOTH LEVELS
@@ -81,8 +86,8 @@ layout-report:
 signoff-pipe: pipe-views pipe-picture feeds
 	signoff run signoff/tmu_pipe.toml -j 8
 
-signoff-top: top-eco top-route-picture
-	signoff run signoff/tmu.toml -D variant=eco -j 8
+signoff-top: top-$(if $(filter eco,$(TOP_VARIANT)),eco,route) top-route-picture
+	signoff run signoff/tmu.toml -D variant=$(TOP_VARIANT) -j 8
 
 signoff:
 	status=0; \

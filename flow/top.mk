@@ -152,22 +152,31 @@ $(TOP_RESULTS)/5_route.sdc: $(TOP_RESULTS)/5_route.odb
 TOP_FINAL_TCL = $(addprefix flow/tmu/,layer_rc.tcl report_final.tcl clock_report.tcl)
 $(eval $(call top_stamp,final,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FINAL_TCL) flow/tmu/config.mk flow/tmu/route.mk $(wildcard $(PIPE_VIEWS)/6_final.gds)))
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.sha
+# The GDS is the recipe's last product and its target, so that a recipe cut short (a killed
+# session leaves 6_final.odb behind) runs again whole.
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha
+	rm -f $@
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tmu/report_final.tcl RUN_LOG_NAME_STEM=6_2_report_corners
-	$(TOP_ORFS) do-gds
 	tclsh scripts/cell_audit.tcl $(TOP_CELLS) $(TOP_RESULTS)/6_final.v | tee $(TOP_LOGS)/6_3_cell_audit.log
+	$(TOP_ORFS) do-gds
 
-top-route: $(TOP_RESULTS)/6_final.odb
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.v: $(TOP_RESULTS)/6_final.gds ;
+
+top-route: $(TOP_RESULTS)/6_final.gds
 
 # ECO ON THE ROUTED DATABASE
-# Setup and hold repair on the routed database's own parasitics, then incremental routing of the nets
-# that changed (eco.tcl). The eco variant's final database, SPEF and GDS are made like the base ones.
+# Setup and hold repair on the routed database's own parasitics, then global routing of the nets that
+# changed (eco.tcl), then their detailed route (eco_route.tcl). When the detailed router stops with
+# DRT-1231 (a pin without an access point), the route starts again from the repaired database with
+# that pin's net unrouted too, up to five times; any other failure stops the recipe. The eco
+# variant's final database, SPEF and GDS are made like the base ones.
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/tmu/eco
 TOP_ECO_LOGS = $(TOP_BUILD)/logs/asap7/tmu/eco
-$(eval $(call top_stamp,eco,$(TOP_RESULTS)/6_final.odb flow/tmu/eco.tcl $(TOP_FINAL_TCL) flow/tmu/config.mk flow/tmu/route.mk))
+$(eval $(call top_stamp,eco,$(TOP_RESULTS)/6_final.odb flow/tmu/eco.tcl flow/tmu/layer_rc.tcl flow/tmu/config.mk flow/tmu/route.mk))
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_STAMPS)/eco.sha
+$(TOP_ECO_RESULTS)/6_0_eco_placed.odb: $(TOP_STAMPS)/eco.sha
+	rm -f $@ $(TOP_ECO_RESULTS)/6_0_eco_pins.txt
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_routed.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
@@ -175,12 +184,27 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_STAMPS)/eco.sha
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	for corner in slow fast; do cp $(TOP_RESULTS)/6_final_$$corner.spef $(TOP_ECO_RESULTS)/6_0_routed_$$corner.spef; done
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(eval $(call top_stamp,eco_route,$(TOP_ECO_RESULTS)/6_0_eco_placed.odb flow/tmu/eco_route.tcl $(TOP_FINAL_TCL) flow/tmu/config.mk flow/tmu/route.mk))
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_route.sha
+	rm -f $@
+	for attempt in 1 2 3 4 5; do \
+	  if $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco_route.tcl \
+	       RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt; then break; fi; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	    $(TOP_ECO_LOGS)/6_0_eco_route_$$attempt.log | tail -1); \
+	  if [ -z "$$pin" ] || [ $$attempt = 5 ]; then exit 1; fi; \
+	  printf "%s\n" "$$pin" >> $(TOP_ECO_RESULTS)/6_0_eco_pins.txt; \
+	done
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/report_final.tcl RUN_LOG_NAME_STEM=6_2_report_corners
-	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
 	tclsh scripts/cell_audit.tcl $(TOP_CELLS) $(TOP_ECO_RESULTS)/6_final.v | tee $(TOP_ECO_LOGS)/6_3_cell_audit.log
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
 
-top-eco: $(TOP_ECO_RESULTS)/6_final.odb
+$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.v: $(TOP_ECO_RESULTS)/6_final.gds ;
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 # PICTURES
 # The GUI draws offscreen, and a palette of 32 colours keeps the pictures small.

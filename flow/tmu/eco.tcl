@@ -1,12 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 source $::env(TMU_FLOW)/layer_rc.tcl
-set ::clock_tree_built 1
-read_sdc $::env(TMU_FLOW_SDC)
+# The parasitics come before the constraints, so that the port budgets' reference register is chosen
+# from the routed clock arrivals, as sign-off chooses it, and not from the tree without wires.
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed_$corner.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(TMU_FLOW_SDC)
 
 # CONNECTIONS BEFORE THE REPAIR
 # A net is rerouted when a pin was added to it or removed, or when a cell on it moved or was resized.
@@ -34,7 +36,30 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 8 -verbose
+
+# HOLD ENDPOINTS THAT THE REPAIR LEFT
+# repair_timing can leave a few hold endpoints (RSZ-0064): on the routed toproute7 database it stopped
+# at a pass-through input. Each flop data pin still under the margin at either corner gets a buffer in
+# front of it, up to three, while its setup slack stays above 50 ps.
+set hold_floor [sta::time_sta_ui 8e-12]
+set setup_floor [sta::time_sta_ui 50e-12]
+set mended 0
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  if {![string match */D $name]} {
+    continue
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    if {[get_property $pin slack_min] >= $hold_floor || [get_property $pin slack_max] < $setup_floor} {
+      break
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+    incr mended
+  }
+}
+utl::info FLW 972 "ECO: $mended buffers in front of hold endpoints that repair_timing left"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -59,11 +84,11 @@ foreach net [$block getNets] {
 }
 utl::info FLW 970 "ECO: $changed nets to reroute"
 
-# ROUTE AND FILL
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# GLOBAL ROUTE OF THE CHANGED NETS
+# Global routing of a routed database sees every kept wire as a blockage. The first try at toproute7
+# spent more than 40 minutes in maze routing there; a few overflow rounds are allowed, and the detailed
+# router takes any congestion left. The detailed route is a stage of its own (eco_route.tcl), so that
+# it can start again from this database.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
