@@ -18,6 +18,7 @@ gui::set_display_controls "Misc/Scale bar" visible true
 if {[info exists ::env(TOP_PICTURE_WIRES)]} {
   gui::set_display_controls "Nets/Signal" visible true
   gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Misc/Instances/Names" visible false
 }
 
