@@ -231,6 +231,36 @@ with each corner's SPEF. Hold is at the fast corner.
      - 17,538 after pass 0, 0 after pass 7
      - both levels rebuilt; first M5 pair 2.7 um off the west edge; M2 and M3 reserved at global routing
      - ``tmu_route.rst``
+   * - toproute7 final
+     - tmu
+     - routed database, GDS, sign-off before the ECO
+     - -172.3 (func)
+     - -953.1 (func, 18 endpoints)
+     - -26.9 (FF), -30.6 (SS)
+     - 0
+     - 0 (router); deck: see ``tmu_route.rst``
+     - 45,196 cells, 6,910.2 um2; 3,109 hold buffers (3.28%)
+     - ``tmu_route.rst``
+   * - toproute7 eco
+     - tmu
+     - routed ECO; first run stopped in global routing, second by DRT-1231, third still routing
+     - +9.2 (flow view after repair)
+     - not measured
+     - not measured
+     - not run
+     - 10,562 after pass 0 (third run)
+     - 35 buffers and 71 resized cells for slew, 257 + 23 hold buffers, 14 resized for setup
+     - ``tmu_route.rst``
+   * - toproute7 flat
+     - tmu with 4 tmu_pipe
+     - flat timing of the routed top before the ECO
+     - -301.0 (func, into ``u_pipe0``)
+     - -3,925.6 (func, 44 endpoints)
+     - -47.6 (FF), -69.8 (SS)
+     - n/a
+     - n/a
+     - n/a
+     - ``tmu_route.rst``
 
 The row top8 was made by ``make top-place`` from the committed files after the result credits went from 18 to
 19 (the review's finding C1). The partition's stages were found unchanged by content and not rerun.
