@@ -154,7 +154,9 @@ The two changes were then reviewed in the same way, by a reviewer who had not wo
      - The specification asks the tester for a shift cycle of settling. The project's flat timing lifts the case
        and measures the latest arrival at every scan enable.
      - Flat timing at the top's global routing (run toproute6, estimated parasitics): all 23,138 scan enables
-       within 1,280.2 ps at SS, against the 10 ns shift cycle. Open until measured on the routed top
+       within 1,280.2 ps at SS, against the 10 ns shift cycle. On the routed top before its ECO (run
+       toproute7, sign-off's SPEF): within 1,324.8 ps at SS and 858.9 ps at FF. Open until measured on the
+       routed top after its ECO
    * - C6
      - The skew and hold of the 204 gated clock nets are unmeasured, since the top stops at placement.
      - low
@@ -162,7 +164,9 @@ The two changes were then reviewed in the same way, by a reviewer who had not wo
        registers and reports the spread of their clock arrival and the hold at their inputs.
      - Flat timing at the top's global routing (run toproute6, estimated parasitics): 208 gates with the
        partitions' pipeline gates, widest spread 56.4 ps (SS) and 33.6 ps (FF), hold +25.5 ps (SS) and +6.5 ps
-       (FF) at their inputs. Open until measured on the routed top
+       (FF) at their inputs. On the routed top before its ECO (run toproute7, sign-off's SPEF): the same 208
+       gates and spreads, hold +7.6 ps (SS) and -7.2 ps (FF) at their inputs. Open: the FF hold miss waits
+       for the routed ECO
 
 Second review of the plan
 -------------------------

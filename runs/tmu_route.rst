@@ -3,7 +3,7 @@ tmu from placement towards GDS
 
 The top's back end adds scan stitching, a clock tree balanced to the partition and routing on M1 to M7. Four
 runs on 4 threads found the problems below, and a fifth to seventh rebuilt the top on the final partition.
-The seventh is the first to finish a detailed route; the top has no full sign-off yet.
+The seventh is the first to finish a detailed route and to have a full sign-off run, which fails.
 
 Partition views at the tree
 ---------------------------
@@ -250,9 +250,104 @@ rechecks of one net, ``net10571``, stacked from M2 to M5 at (100.2, 115.5) um in
 spacing between a signal and a VDD or VSS shape, four of them in the spine between x = 62 and 84 um and one
 at x = 272.9 um, 2.1 um from the east edge, where the last M5 pair now stands; the other two are end-of-line
 rules at the first of those places. Pass 7, on stubborn tiles, cleared all 14: the detailed route of
-toproute7 finished with no violation in 2 hours 44 minutes. This record was written while the final stages
-(the report of each corner and the merged GDS) ran, so the top's routed timing, IR drop, DRC, LVS, flat
-timing on routed parasitics and full sign-off are still unmeasured. The flow's own report of the routed
-database, with ``scan_en`` free, reads -172.3 ps worst and -2,872.7 ps total
-(``6_finish.rpt``), where the ``scan_en`` tree led every earlier top run; sign-off holds ``scan_en`` in
-both modes.
+toproute7 finished with no violation in 2 hours 44 minutes.
+
+Routed timing before the ECO (toproute7)
+----------------------------------------
+
+The final stages of toproute7 (fill, extraction, the report of each corner, the merged GDS and the cell
+audit) ran in about 15 minutes once restarted. ``flow/tmu/report_final.tcl`` reads, with the flow's
+constraints (``scan_en`` free):
+
+- setup: -172.3 ps worst and -2,872.7 ps total at SS, +153.3 ps at FF;
+- hold: -13.7 ps at SS and -14.1 ps at FF, at the pass-through inputs ``pt_in``;
+- 45,196 cells of 6,910.2 um2 of its own, 1,677 of them in the clock tree, and 3,109 hold buffers of
+  226.6 um2 (3.28% of the cell area); the cell audit passes with 4.9% SLVT.
+
+The worst setup path is functional, not the ``scan_en`` tree: from ``u_miss_unit.u_drain.arrival_read_q[4]``
+to ``read_sram`` through two AND3x1 gates that each drive 16 to 20 fF of routed wire with 254 and 318 ps
+slews. The global-route stage has no repair (see "Global routing" above), so slew and capacitance that only
+the routed wires show are left to the routed ECO. At the routed clock tree the partitions' clock pins lead
+the top's flops by 49 to 80 ps at SS and 16 to 39 ps at FF (``6_clock_balance.rpt``), more than the 47 to
+66 ps and 12 to 28 ps after the tree.
+
+``signoff run --only`` on this database with every layout and timing check (``-D variant=base``) failed only
+slack and electrical:
+
+- setup -172.3 ps at SS on the same path, 18 of 21,237 endpoints;
+- hold -30.6 ps (SS), -28.8 ps (TT) and -26.9 ps (FF) at ``pt_in``, 8, 13 and 36 endpoints. Sign-off
+  takes as the ports' reference the register nearest the mean arrival of the routed tree
+  (``u_result_assembly.res_data[137]``, 485.9 ps early at SS), while the flow's SDC still names the one
+  chosen after the tree (``u_passthrough.pt_out[185]``, 502.8 ps);
+- slew over 320 ps at 310 pins (SS), worst 1.004 ns at ``place7937/A``, and capacitance over the limit at
+  11 to 12 pins, worst 109.3 fF on ``_64510_/Y``.
+
+Placement, grid, size, structure, macros, equivalence, parasitics, corners, routing, exceptions,
+constrained, clocks, sdc and levels passed. Excerpts are in ``runs/excerpts/tmu/toproute7_final_base.txt``.
+
+Full sign-off of the routed database (toproute7)
+------------------------------------------------
+
+The first whole ``signoff run signoff/tmu.toml -D variant=base`` ran on the routed database before the ECO,
+with the signed-off partition, and ended in SIGNOFF FAIL with 26 checks passed. It failed slack and
+electrical as above, and IR drop. Bench, coverage, mutants, gate-level simulation, equivalence with the
+RTL and the synthesised netlist, crossings, power (259.5 mW), placement, grid, routing, LVS, DRC on 129 of
+the die's 644 windows, the SDC checks and levels passed. The run took 2 hours 26 minutes on 4 jobs,
+most of it in DRC and mutants.
+
+The IR drop is the new finding. Fed at the 35 VDD and 32 VSS bump points, the top drops 35.9 mV (5.12%) on
+VDD and 41.2 mV (5.89%) on VSS, against the 2.0% that the top's share allows, and the worst places are the
+partitions of the south row. The average drop is 15.7 mV (2.2%), so the whole mesh is short, not one corner
+of it. The top draws about 259 mW on 0.063 mm2, and its M8 and M9 straps are 1.6 um wide on a 10.8 um pitch,
+which sign-off takes at 0.401 ohm a square like M7.
+
+Flat timing of the routed database (toproute7)
+----------------------------------------------
+
+``make flat-sta TOP_VARIANT=base`` timed both levels' final netlists with sign-off's SPEF of each, one
+session per mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Failing (setup, hold)
+   * - func SS
+     - -301.0
+     - -69.8
+     - 44, 95
+   * - func FF
+     - n/a
+     - -47.6
+     - 0, 565
+   * - shift SS
+     - +420.0
+     - -69.8
+     - 0, 95
+   * - shift FF
+     - n/a
+     - -47.6
+     - 0, 565
+
+The worst setup path runs from ``u_miss_unit.u_drain.pipe_fill_data[180]`` into ``u_pipe0``: an INVx3
+drives 104.6 fF with a 546 ps slew, and the partition's first hold buffer then takes 797 ps. The partition's
+Liberty view gives each input a single setup and hold value, taken at the partition run's own input slew, so
+the top's timing does not see that cost. Hold fails at the input ports, by up to 8.5 ps at partition outputs
+(FF), and the 208 gated clock nets now have -7.2 ps of hold at FF. ``scan_en`` settles within 1,324.8 ps at
+SS. Excerpts are in ``runs/excerpts/tmu/toproute7_flat_base.txt``.
+
+Routed ECO (toproute7)
+----------------------
+
+``make top-eco`` repairs the routed database on its own parasitics and reroutes what changed. The first try
+ran global routing of the changed nets for more than 40 minutes in maze routing, since the router sees every
+kept wire as a blockage, and was stopped. The second limits that step to five overflow rounds: repair_design
+found 132 slew violations and repaired them with 35 buffers and 71 resized cells, hold repair added 257
+buffers and left 23 endpoints that the script buffered itself, and setup repair resized 14 cells to reach
++9.2 ps in the flow's view, with 2,844 nets to reroute. Its detailed route stopped after 35 minutes with
+DRT-1231 on the scan enable of ``u_miss_unit.u_queue.g_entry[33].key_q[11]``, a net the ECO had not touched.
+The route is now a stage of its own (``flow/tmu/eco_route.tcl``) that the recipe restarts from the repaired
+database with that pin's net unrouted. Its third run left 10,562 violations after the first pass, in 50
+minutes, and was still routing when this was written.
