@@ -54,17 +54,21 @@ committed RTL, and top-level figures from the runs named.
 | Partition outline | follows 52% | 133.45 x 88.81 um | route3 |
 | Die aspect | 1.2:1 | 275.08 x 229.23 um, 1.200 | toproute4 |
 | Channel between partition columns | at most 12 um | 8.05 um | toproute4, layout report |
-| SLVT share of instances | at most 28% | 12.6% partition (route3), 4.9% top (toproute4) | layout report |
-| Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.08% top after its tree (toproute4) | layout report |
+| SLVT share of instances | at most 28% | 12.6% partition (route3), 4.9% top routed (toproute7) | layout report |
+| Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.28% top routed before its ECO (toproute7) | layout report |
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
-| Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its tree with the final partition (toproute5) | scan-sim |
+| Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the routed top before its ECO, with the final partition (toproute7) | scan-sim |
 | Four-state reset simulation, control outputs known after reset | none unknown | none unknown, RTL; six power-up states agree at gate level (toproute5) | reset-sim |
-| `tmu` routed setup and hold at SS and FF, both modes | slack 0 | not measured: toproute7's detailed route finished clean (0 violations after pass 7), its corner reports and sign-off not yet recorded | toproute7 |
-| `tmu` static IR drop | at most 2.0% | not measured on a routed top | |
-| Flat timing across both levels | slack 0 | not measured on routed data; at the top's global routing with estimated parasitics, before its routed ECO: setup -11.6 ps (func SS), hold -26.8 ps (SS) and -35.6 ps (FF), at ports and partition outputs | flat-sta, toproute6 |
-| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS), hold +25.5 ps (SS) and +6.5 ps (FF), at global routing | flat-sta, toproute6 |
-| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,280.2 ps (SS), 897.0 ps (FF), at global routing | flat-sta, toproute6 |
-| DRC and LVS of `tmu` | clean | not run | |
+| `tmu` full sign-off | SIGNOFF PASS | SIGNOFF FAIL on the routed database before its ECO: 26 checks pass, slack, electrical and IR drop fail | toproute7 |
+| `tmu` setup, func, SS | slack 0 | -172.3 ps, 18 of 21,237 endpoints, before the ECO | toproute7 |
+| `tmu` hold, func and shift, SS / TT / FF | slack 0 | -30.6 / -28.8 / -26.9 ps at the `pt_in` inputs, before the ECO | toproute7 |
+| `tmu` slew and capacitance | Liberty and SDC limits | 310 pins over slew at SS (worst 1.004 ns), 11 over capacitance (worst 109.3 fF), before the ECO | toproute7 |
+| `tmu` static IR drop | at most 2.0% | 5.12% VDD (35.9 mV), 5.89% VSS (41.2 mV) | toproute7 |
+| `tmu` power, workload at TT | none | 259.5 mW, each partition counted at the 55.1 mW of its own run | toproute7 |
+| Flat timing across both levels | slack 0 | routed top before its ECO, sign-off's SPEF at both levels: setup -301.0 ps (func SS, fill broadcast into `u_pipe0`), +420.0 ps (shift SS); hold -69.8 ps (SS) and -47.6 ps (FF) at input ports, both modes | flat-sta, toproute7 |
+| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS), hold +7.6 ps (SS) and -7.2 ps (FF), routed top before its ECO | flat-sta, toproute7 |
+| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,324.8 ps (SS), 858.9 ps (FF), routed top before its ECO | flat-sta, toproute7 |
+| DRC and LVS of `tmu` | clean | DRC clean on 129 of the die's 644 windows of 10 um (113,730 markers in 20 rules that stock blocks also break are not judged); LVS clean (metal and vias traced to every pin, no device extraction in the kit) | toproute7 |
 
 ## State
 
@@ -73,40 +77,42 @@ with its two staging SRAMs, 34 macros. From here an RTL change needs a reason fr
 finding or a failing test, named in its commit.
 
 The partition `tmu_pipe` is signed off: its full `signoff run` on the routed database ends in SIGNOFF PASS.
-The top `tmu` has scan chains, a clock tree balanced to the partition's insertion delay and a global route
-without overflow, and in toproute7 a detailed route with no violation; its GDS, routed timing and full
-sign-off run are not yet recorded, and the design as a whole is not signed off.
+The top `tmu` is routed with no router violation and streamed to GDS (toproute7). Its first full
+`signoff run`, on the routed database before the ECO, ends in SIGNOFF FAIL on slack, electrical and IR
+drop, and the design as a whole is not signed off. The routed ECO (`make top-eco`) repairs slew,
+capacitance, setup and hold on that database and reroutes the changed nets; it was still in detailed routing
+when this was written, so none of its figures is recorded. Each miss stands in `signoff/pending`.
 
 Open items and known weaknesses:
 
-- The top's detailed route finished first in toproute7. In toproute6 (both levels rebuilt
-  from an empty folder, 14 threads for the route) passes 0 to 3 took 36, 46, 38 and 36 minutes and left
-  21,714, 3,675, 3,180 and 423 violations, at first mostly end-of-line keep-outs, shorts and spacing on M2
-  and M3, where global routing uses 49% of the tracks; passes 4 to 7 stalled at 224, all on M3 and M4.
-  The last pass's report puts about 220 of the 226 violations within 0.6 um of the west edge, between the
-  west ports' M4 pins and the supply pads that the first M5 strap pair's via stacks put on M3 and M4 at
-  0.3 um from the edge. toproute7 moves that pair 2.7 um in and reserves more of M2 and M3 at global
-  routing (`flow/tmu/grt_layers.tcl`). Its detailed route finished with no violation after pass 7, in
-  2 hours 44 minutes on 14 threads (17,538, 2,620, 1,904, 69, 15, 14, 14 and 0 violations), with none at
-  the west edge after pass 5. Its final stages (report of each corner, GDS) were still running when this
-  was written, so the top's routed timing, IR drop, DRC, LVS, flat timing on routed parasitics and full
-  sign-off are not yet measured; the flow's own report of the routed top, with `scan_en` free, reads
-  -172.3 ps worst and -2,872.7 ps total at SS, where the `scan_en` tree led every earlier top run. A full
-  rebuild takes about 95 minutes for the partition, 65 for the top up to global routing and 2 hours 45
-  minutes for the top's detailed route.
-- At toproute5's global route, the functional mode with placement parasitics misses setup at one endpoint,
-  `l1_req_valid`, by 10.8 ps, through the reset gating of that port, and hold at SS by 19.5 ps before the
-  routed repair, which `flow/tmu/eco.tcl` makes with `scan_en` held at 0 for setup. With the flow's
-  constraints, where `scan_en` is free, the `scan_en` tree reads -445 ps; sign-off holds `scan_en` in both
-  modes and never times that tree.
-- Flat timing has run only on previews. At toproute6's global routing, with the top's parasitics estimated
-  from placement and before its routed ECO: setup -11.6 ps at output ports and -7.7 ps at `u_pipe1`'s
-  outputs (func SS), hold -26.8 ps (SS) and -35.6 ps (FF) at input ports and down to -9.5 ps at partition
-  outputs (FF). The flat session takes the mean clock arrival of all registers as the port reference, 17 to
-  35 ps away from the top's own.
-- The gated clock nets (C6) and the settling of `scan_en` (C5) are measured only at global routing, by
-  sections of the flat timing script: 208 gates with hold +6.5 ps at FF and a widest arrival spread of 56.4
-  ps at SS, and `scan_en` at every scan enable within 1,280.2 ps of a 10 ns shift cycle.
+- The top's routed database misses setup by 172.3 ps (func SS) on a functional path in the fill drain, hold
+  by up to 30.6 ps at the `pt_in` inputs, and the slew limit at 310 pins (worst 1.004 ns) and the
+  capacitance limit at 11 (toproute7, before the ECO). The global-route stage has no repair, and the routed
+  picture (`runs/tmu_route.png`) shows long M6 and M7 detours over the east partitions, where the fill
+  broadcast and the pass-through bus meet. The routed ECO is the fix: in its first run (`eco.tcl`, repair on
+  the routed parasitics) the flow's view reached +9.2 ps setup, with 257 hold buffers and 23 more in front
+  of endpoints that `repair_timing` left, and 2,844 nets to reroute. Its first detailed route stopped after
+  35 minutes with DRT-1231 on the scan enable of a miss-queue flop whose net it had not touched; the route
+  is now a stage of its own that starts again with that net unrouted, and the restarted route left 10,562
+  violations after its first pass. The ECO does not yet hold the flow to sign-off's capacitance limit
+  (92.16 fF, where the flow repairs to Liberty's 368 fF and more), and the ports `scan_out[16]` to
+  `scan_out[19]`, which the partitions' chains drive straight, have no buffer, which the electrical check
+  also fails. A full rebuild takes about 95 minutes for the partition, 65 for the top up to global routing,
+  2 hours 45 minutes for the top's detailed route; the ECO's own time is not known yet.
+- Flat timing of the routed top before its ECO misses setup by 301.0 ps (func SS) from the drain's
+  `pipe_fill_data` register into `u_pipe0`: an INVx3 drives 104.6 fF with a 546 ps slew, and the
+  partition's first hold buffer then takes 797 ps. The top's own timing reads the partition through its
+  Liberty view, whose setup and hold constraints at the inputs are single values taken at the partition
+  run's input slew, so such a slew costs nothing there, and the top's slack is trusted only once the
+  electrical check passes. Hold misses by 69.8 ps (SS) and 47.6 ps (FF) at input ports and
+  by up to 8.5 ps (FF) at partition outputs. The flat session takes the mean clock arrival of all registers
+  as the port reference, 20 to 42 ps away from the top's own.
+- The top's static IR drop is 5.12% on VDD and 5.89% on VSS against its 2.0% share (toproute7), worst at
+  the partitions of the south row. The average drop, 15.7 mV (2.2%), is already over the share, so the mesh
+  as a whole is short rather than one spot: the top draws about 259 mW on 0.063 mm2, and its M8 and M9
+  straps are 1.6 um wide on a 10.8 um pitch, which sign-off takes at 0.401 ohm a square, fed at bumps on a
+  50 um grid per rail. Wider and denser M8 and M9 straps with more feed points under each bump are the next
+  step; no signal uses those layers, so they can be added to the routed database as a stage of their own.
 - The gate-level reset simulation in four-state logic goes unknown at the first configuration beat through X
   pessimism in the miss queue's state logic (a next state of (QN | a) & (!QN | b) with a = b = 0), so the
   four-state check runs on the RTL. At gate level, six random power-up states of the top after its tree
