@@ -80,7 +80,7 @@ The partition `tmu_pipe` is signed off: its full `signoff run` on the routed dat
 The top `tmu` is routed with no router violation and streamed to GDS (toproute7). Its first full
 `signoff run`, on the routed database before the ECO, ends in SIGNOFF FAIL on slack, electrical and IR
 drop, and the design as a whole is not signed off. The routed ECO (`make top-eco`) repairs slew,
-capacitance, setup and hold on that database and reroutes the changed nets; it was still in detailed routing
+setup and hold on that database and reroutes the changed nets; it was still in detailed routing
 when this was written, so none of its figures is recorded. Each miss stands in `signoff/pending`.
 
 Open items and known weaknesses:
