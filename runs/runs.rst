@@ -243,12 +243,12 @@ with each corner's SPEF. Hold is at the fast corner.
      - ``tmu_route.rst``
    * - toproute7 eco
      - tmu
-     - routed ECO; first run stopped in global routing, second by DRT-1231, third still routing
-     - +9.2 (flow view after repair)
-     - not measured
-     - not measured
+     - routed ECO; first run stopped in global routing, second by DRT-1231, third routed but rejected
+     - -1,076.6 (func, sign-off)
+     - -45,060 (func, 142 endpoints)
+     - -7.5 (FF)
      - not run
-     - 10,562 after pass 0 (third run)
+     - 0 after pass 7 (third run); cell audit fails
      - 35 buffers and 71 resized cells for slew, 257 + 23 hold buffers, 14 resized for setup
      - ``tmu_route.rst``
    * - toproute7 flat

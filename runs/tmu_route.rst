@@ -349,5 +349,12 @@ buffers and left 23 endpoints that the script buffered itself, and setup repair 
 +9.2 ps in the flow's view, with 2,844 nets to reroute. Its detailed route stopped after 35 minutes with
 DRT-1231 on the scan enable of ``u_miss_unit.u_queue.g_entry[33].key_q[11]``, a net the ECO had not touched.
 The route is now a stage of its own (``flow/tmu/eco_route.tcl``) that the recipe restarts from the repaired
-database with that pin's net unrouted. Its third run left 10,562 violations after the first pass, in 50
-minutes, and was still routing when this was written.
+database with that pin's net unrouted. Its third run finished the route with no violation after pass 7
+(10,562, 1,438, 1,274, 37, 6, 4, 4 and 0 violations), in about 3 hours beside other jobs.
+
+That database is rejected. Its cell audit fails: the ECO session never set the approved list, so the
+repair used withdrawn cells (257 HB4xp67 hold buffers, 25 other HB cells and two SLVT scan flops).
+``signoff run --only parasitics,corners,slack,electrical -D variant=eco`` on it reads setup -1,076.6 ps at
+SS from ``pt_in[245]`` to ``u_passthrough.stage1_q[245]``, whose D pin sees 2.86 ns of slew, 142 slew and
+9 capacitance misses, and hold -7.5 ps at FF. Its cause is not traced yet. ``eco.tcl`` now sets the
+approved list before any repair and places each buffer that it adds at its flop; neither change has run.

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(TMU_FLOW)/layer_rc.tcl
 # The parasitics come before the constraints, so that the port budgets' reference register is chosen
 # from the routed clock arrivals, as sign-off chooses it, and not from the tree without wires.
@@ -54,7 +55,9 @@ foreach pin [all_registers -data_pins] {
     if {[get_property $pin slack_min] >= $hold_floor || [get_property $pin slack_max] < $setup_floor} {
       break
     }
+    set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -location [lmap coordinate $location {ord::dbu_to_microns $coordinate}] \
       -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
     incr mended
   }

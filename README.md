@@ -80,8 +80,8 @@ The partition `tmu_pipe` is signed off: its full `signoff run` on the routed dat
 The top `tmu` is routed with no router violation and streamed to GDS (toproute7). Its first full
 `signoff run`, on the routed database before the ECO, ends in SIGNOFF FAIL on slack, electrical and IR
 drop, and the design as a whole is not signed off. The routed ECO (`make top-eco`) repairs slew,
-setup and hold on that database and reroutes the changed nets; it was still in detailed routing
-when this was written, so none of its figures is recorded. Each miss stands in `signoff/pending`.
+setup and hold on that database and reroutes the changed nets; its first complete result was rejected (see below). Each miss stands in
+`signoff/pending`.
 
 Open items and known weaknesses:
 
@@ -93,8 +93,10 @@ Open items and known weaknesses:
   the routed parasitics) the flow's view reached +9.2 ps setup, with 257 hold buffers and 23 more in front
   of endpoints that `repair_timing` left, and 2,844 nets to reroute. Its first detailed route stopped after
   35 minutes with DRT-1231 on the scan enable of a miss-queue flop whose net it had not touched; the route
-  is now a stage of its own that starts again with that net unrouted, and the restarted route left 10,562
-  violations after its first pass. The ECO does not yet hold the flow to sign-off's capacitance limit
+  is now a stage of its own that starts again with that net unrouted. The restarted route finished with no
+  violation, but that database is rejected: the ECO session had not set the approved cell list, so its
+  cell audit fails on 282 HB delay cells and two SLVT flops, and sign-off's timing reads -1,076.6 ps at
+  `pt_in[245]`, whose flop sees 2.86 ns of slew. `eco.tcl` now sets the list first; it has not run since. The ECO does not yet hold the flow to sign-off's capacitance limit
   (92.16 fF, where the flow repairs to Liberty's 368 fF and more), and the ports `scan_out[16]` to
   `scan_out[19]`, which the partitions' chains drive straight, have no buffer, which the electrical check
   also fails. A full rebuild takes about 95 minutes for the partition, 65 for the top up to global routing,
