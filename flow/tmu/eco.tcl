@@ -11,32 +11,30 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $::env(TMU_FLOW_SDC)
 
-# CONNECTIONS BEFORE THE REPAIR
-# A net is rerouted when a pin was added to it or removed, or when a cell on it moved or was resized.
-proc net_signature {net} {
-  set pins {}
-  foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    lappend pins [list [$inst getName] [[$pin getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return [lsort $pins]
-}
-
 set block [ord::get_db_block]
-set before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [net_signature $net]
-  }
+
+# PORT BUFFERS
+# The partitions' last chain flops drive scan_out[16] to scan_out[19] straight, so each port gets a
+# buffer of its own next to its pin, which the repair below can size.
+set ports_buffered 0
+foreach port_name {scan_out[16] scan_out[17] scan_out[18] scan_out[19]} {
+  set bterm [$block findBTerm $port_name]
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -location $location \
+    -buffer_name scan_out_buffer_$ports_buffered -net_name scan_out_buffer_net_$ports_buffered
+  incr ports_buffered
 }
 
 # REPAIR
 # Slew and capacitance first, then hold with scan_en free, as in the tree stage. Setup is repaired
 # with scan_en held at 0, because sign-off holds it constant in both modes and the flow's own timing
 # of the scan_en tree at the functional period would spend the repair on paths that never switch.
+# Every net is routed again afterwards, so slew, capacitance and setup are repaired with margins.
 remove_fillers
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 
 # HOLD ENDPOINTS THAT THE REPAIR LEFT
@@ -64,34 +62,10 @@ foreach pin [all_registers -data_pins] {
 }
 utl::info FLW 972 "ECO: $mended buffers in front of hold endpoints that repair_timing left"
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin 20 -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement -max_displacement {60 60}
 
-# WIRES OF CHANGED NETS
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-utl::info FLW 970 "ECO: $changed nets to reroute"
-
-# GLOBAL ROUTE OF THE CHANGED NETS
-# Global routing of a routed database sees every kept wire as a blockage. The first try at toproute7
-# spent more than 40 minutes in maze routing there; a few overflow rounds are allowed, and the detailed
-# router takes any congestion left. The detailed route is a stage of its own (eco_route.tcl), so that
-# it can start again from this database.
-global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+# The incremental global route is left unfinished: eco_route.tcl routes every net again.
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb

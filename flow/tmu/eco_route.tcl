@@ -1,32 +1,35 @@
-# DETAILED ROUTE OF THE ROUTED ECO
-# Reads the repaired database with the global routes of its changed nets (eco.tcl), routes it and
-# fills it. On a routed database the detailed router can stop with DRT-1231, a pin without an access
-# point, on a net that the repair did not touch (toproute7: the SE pin of a miss-queue flop). The
-# recipe in flow/top.mk then starts this stage again with that pin in TMU_ECO_PINS, and the nets on
-# the listed pins lose their wires too before the route.
+# ROUTE OF THE REPAIRED DATABASE
+# Every signal net is routed again from a fresh global route. Routing only the changed nets around
+# the kept wires left them with 503 overflows on toproute7: one pass-through input then took a detour
+# of about 98 fF and reached its flop with 2.86 ns of slew, and the detailed router stopped once with
+# DRT-1231 on a pin whose net had not changed. A full route of this die costs about as much as the
+# incremental one, since the detailed router's first two passes cover the whole die either way.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_placed.odb 6_0_routed.sdc
+load_design 6_0_eco_mesh.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 
-set pins_file $::env(RESULTS_DIR)/6_0_eco_pins.txt
-if {[file exists $pins_file]} {
-  set channel [open $pins_file r]
-  foreach pin_name [split [string trim [read $channel]] "\n"] {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 973 "ECO route: no net on pin $pin_name"
-    }
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    utl::info FLW 974 "ECO route: net [$net getName] on $pin_name rerouted after DRT-1231"
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
   }
-  close $channel
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
 }
+utl::info FLW 974 "ECO route: wires of $unrouted nets removed"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# GLOBAL ROUTE
+source $::env(TMU_FLOW)/grt_layers.tcl
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+
+# DETAILED ROUTE AND FILL
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 5
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
