@@ -8,7 +8,7 @@ export FLOW_HOME
 include flow/pipe.mk
 include flow/top.mk
 
-.PHONY: help model cases bench bench-standalone mutants coverage early ci signoff signoff-pipe signoff-top \
+.PHONY: bump-sources help model cases bench bench-standalone mutants coverage early ci signoff signoff-pipe signoff-top \
   feeds reset-sim scan-sim flat-sta layout-report
 
 help:
@@ -58,6 +58,13 @@ ci:
 feeds: top-floorplan
 	TOP_DB=$(TOP_RESULTS)/2_floorplan.odb FEEDS_TOML=signoff/tmu_pipe_feeds.toml \
 	  openroad -exit -no_splash -threads 1 scripts/feed_points.tcl
+
+# SUPPLY BUMPS OF THE TOP'S IR ANALYSIS
+# Feed points on the M9 straps under each bump pad of the ECO's mesh. The block in signoff/tmu.toml
+# is committed, and this target writes it again.
+bump-sources: top-eco
+	TOP_DB=$(TOP_BUILD)/results/asap7/tmu/eco/6_final.odb TOP_TOML=signoff/tmu.toml \
+	  openroad -exit -no_splash -threads 1 scripts/bump_sources.tcl
 
 # THE PROJECT'S OWN CHECKS
 reset-sim:

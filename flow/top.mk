@@ -35,7 +35,7 @@ $(TOP_STAMPS)/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top: $(1) inputs changed"; fi
 endef
 
-.PHONY: FORCE top-synth top-synth-blackbox top-floorplan top-place top-scan top-cts top-grt top-route top-eco \
+.PHONY: FORCE top-synth top-synth-blackbox top-floorplan top-place top-scan top-cts top-grt top-route top-eco-route top-eco \
   top-picture top-route-picture
 FORCE:
 
@@ -166,17 +166,15 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.v: 
 top-route: $(TOP_RESULTS)/6_final.gds
 
 # ECO ON THE ROUTED DATABASE
-# Setup and hold repair on the routed database's own parasitics, then global routing of the nets that
-# changed (eco.tcl), then their detailed route (eco_route.tcl). When the detailed router stops with
-# DRT-1231 (a pin without an access point), the route starts again from the repaired database with
-# that pin's net unrouted too, up to five times; any other failure stops the recipe. The eco
-# variant's final database, SPEF and GDS are made like the base ones.
+# Port buffers, slew, hold and setup repair on the routed database's own parasitics (eco.tcl), the
+# denser M7 to M9 power mesh (power_mesh.tcl), then a full global and detailed route of the repaired
+# database (eco_route.tcl) and the final stages as in the base variant.
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/tmu/eco
 TOP_ECO_LOGS = $(TOP_BUILD)/logs/asap7/tmu/eco
 $(eval $(call top_stamp,eco,$(TOP_RESULTS)/6_final.odb flow/tmu/eco.tcl flow/tmu/layer_rc.tcl flow/tmu/config.mk flow/tmu/route.mk))
 
 $(TOP_ECO_RESULTS)/6_0_eco_placed.odb: $(TOP_STAMPS)/eco.sha
-	rm -f $@ $(TOP_ECO_RESULTS)/6_0_eco_pins.txt
+	rm -f $@
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_routed.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
@@ -185,18 +183,23 @@ $(TOP_ECO_RESULTS)/6_0_eco_placed.odb: $(TOP_STAMPS)/eco.sha
 	for corner in slow fast; do cp $(TOP_RESULTS)/6_final_$$corner.spef $(TOP_ECO_RESULTS)/6_0_routed_$$corner.spef; done
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
-$(eval $(call top_stamp,eco_route,$(TOP_ECO_RESULTS)/6_0_eco_placed.odb flow/tmu/eco_route.tcl $(TOP_FINAL_TCL) flow/tmu/config.mk flow/tmu/route.mk))
+$(eval $(call top_stamp,eco_mesh,$(TOP_ECO_RESULTS)/6_0_eco_placed.odb flow/tmu/power_mesh.tcl))
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_route.sha
+$(TOP_ECO_RESULTS)/6_0_eco_mesh.odb: $(TOP_STAMPS)/eco_mesh.sha
 	rm -f $@
-	for attempt in 1 2 3 4 5; do \
-	  if $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco_route.tcl \
-	       RUN_LOG_NAME_STEM=6_0_eco_route_$$attempt; then break; fi; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-	    $(TOP_ECO_LOGS)/6_0_eco_route_$$attempt.log | tail -1); \
-	  if [ -z "$$pin" ] || [ $$attempt = 5 ]; then exit 1; fi; \
-	  printf "%s\n" "$$pin" >> $(TOP_ECO_RESULTS)/6_0_eco_pins.txt; \
-	done
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/power_mesh.tcl RUN_LOG_NAME_STEM=6_0_eco_mesh
+
+$(eval $(call top_stamp,eco_route,$(TOP_ECO_RESULTS)/6_0_eco_mesh.odb flow/tmu/eco_route.tcl flow/tmu/grt_layers.tcl flow/tmu/config.mk flow/tmu/route.mk))
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco_route.sha
+	rm -f $@
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route
+
+$(eval $(call top_stamp,eco_final,$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_FINAL_TCL) flow/tmu/config.mk flow/tmu/route.mk))
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_final.sha
+	rm -f $@
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/report_final.tcl RUN_LOG_NAME_STEM=6_2_report_corners
 	tclsh scripts/cell_audit.tcl $(TOP_CELLS) $(TOP_ECO_RESULTS)/6_final.v | tee $(TOP_ECO_LOGS)/6_3_cell_audit.log
@@ -204,6 +207,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_route.sha
 
 $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.v: $(TOP_ECO_RESULTS)/6_final.gds ;
 
+top-eco-route: $(TOP_ECO_RESULTS)/6_1_fill.odb
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 # PICTURES
