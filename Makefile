@@ -72,7 +72,6 @@ reset-sim:
 
 # The top's final database is the routed ECO's (TOP_VARIANT = eco) or, with TOP_VARIANT = base, the
 # routed database itself. The sign-off run, the flat timing and the reports below read the same one.
-TOP_VARIANT ?= eco
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/tmu/$(TOP_VARIANT)
 
 scan-sim:

@@ -93,9 +93,10 @@ the placement runs and the floorplan checks of each level, which pass (see the t
 
 R8 holds at the stitching: the stitcher refuses a chain through the synchroniser's flops, the scan shift
 simulation passes on every chain of the final partition and of the top after its clock tree, and the
-partition's crossings check passes. The top's own crossings check needs its full sign-off run, which has not
-run yet. R10 holds in the partition: fed only at the 784 points where the top's M6 straps land on its M5
-straps, its drop is 0.86% (run route3). The top's IR analysis needs the routed top and has not run.
+partition's crossings check passes, as does the top's in its full sign-off runs (toproute7 and toproute7
+eco4). R10 holds in the partition: fed only at the 784 points where the top's M6 straps land on its M5
+straps, its drop is 0.86% (run route3). At the top, fed under each bump pad, the drop is 1.89% (VDD) and
+1.90% (VSS) with the routed ECO's denser M7 to M9 mesh (toproute7 eco4), against 5.12% and 5.89% before it.
 
 Changes since the review
 ------------------------
@@ -155,8 +156,8 @@ The two changes were then reviewed in the same way, by a reviewer who had not wo
        and measures the latest arrival at every scan enable.
      - Flat timing at the top's global routing (run toproute6, estimated parasitics): all 23,138 scan enables
        within 1,280.2 ps at SS, against the 10 ns shift cycle. On the routed top before its ECO (run
-       toproute7, sign-off's SPEF): within 1,324.8 ps at SS and 858.9 ps at FF. Open until measured on the
-       routed top after its ECO
+       toproute7, sign-off's SPEF): within 1,324.8 ps at SS and 858.9 ps at FF. After the routed ECO (run
+       toproute7 eco4): within 1,301.7 ps at SS and 826.8 ps at FF. Closed
    * - C6
      - The skew and hold of the 204 gated clock nets are unmeasured, since the top stops at placement.
      - low
@@ -165,8 +166,8 @@ The two changes were then reviewed in the same way, by a reviewer who had not wo
      - Flat timing at the top's global routing (run toproute6, estimated parasitics): 208 gates with the
        partitions' pipeline gates, widest spread 56.4 ps (SS) and 33.6 ps (FF), hold +25.5 ps (SS) and +6.5 ps
        (FF) at their inputs. On the routed top before its ECO (run toproute7, sign-off's SPEF): the same 208
-       gates and spreads, hold +7.6 ps (SS) and -7.2 ps (FF) at their inputs. Open: the FF hold miss waits
-       for the routed ECO
+       gates and spreads, hold +7.6 ps (SS) and -7.2 ps (FF) at their inputs. After the routed ECO (run
+       toproute7 eco4): the same spreads, hold +12.6 ps (SS) and +3.2 ps (FF). Closed
 
 Second review of the plan
 -------------------------

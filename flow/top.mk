@@ -1,4 +1,6 @@
 TOP_BUILD   ?= $(CURDIR)/build/tmu
+# The final database is the routed ECO's (eco) or the one before it (base)
+TOP_VARIANT ?= eco
 # Threads, pinned so that runs repeat: 8 for the stages up to global routing, 14 for the detailed
 # routes of the route and ECO stages, which take most of the top's time and run alone.
 TOP_CORES   := 8
@@ -217,7 +219,7 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 	  openroad -gui -no_init -exit flow/tmu/picture.tcl
 	convert $(TOP_REPORTS)/3_place.png -colors 32 runs/tmu_place.png
 
-top-route-picture: $(TOP_RESULTS)/6_final.odb
-	TOP_PICTURE_DB=$< TOP_PICTURE=$(TOP_REPORTS)/6_final.png TOP_PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+top-route-picture: $(TOP_BUILD)/results/asap7/tmu/$(TOP_VARIANT)/6_final.odb
+	TOP_PICTURE_DB=$< TOP_PICTURE=$(TOP_BUILD)/reports/asap7/tmu/$(TOP_VARIANT)/6_final.png TOP_PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -exit flow/tmu/picture.tcl
-	convert $(TOP_REPORTS)/6_final.png -resize 700x -colors 32 runs/tmu_route.png
+	convert $(TOP_BUILD)/reports/asap7/tmu/$(TOP_VARIANT)/6_final.png -resize 700x -colors 32 runs/tmu_route.png

@@ -251,6 +251,16 @@ with each corner's SPEF. Hold is at the fast corner.
      - 0 after pass 7 (third run); cell audit fails
      - 35 buffers and 71 resized cells for slew, 257 + 23 hold buffers, 14 resized for setup
      - ``tmu_route.rst``
+   * - toproute7 eco4
+     - tmu
+     - routed ECO: repair, M7 to M9 mesh at half pitch, full route; sign-off
+     - -194.1 (func, sign-off)
+     - -1,757 (func, 26 endpoints)
+     - -42.8 (FF), -42.5 (SS)
+     - 0
+     - 0 (router); deck clean on 129 of 644 windows
+     - 45,630 cells, 6,946.3 um2; 3,440 hold buffers (3.61%)
+     - ``tmu_route.rst``
    * - toproute7 flat
      - tmu with 4 tmu_pipe
      - flat timing of the routed top before the ECO

@@ -1,19 +1,19 @@
 name,figure,value
 tmu,bench_hit_latency_cycles,17
 tmu,bench_hit_samples_per_clock,4
-tmu,cell_area_um2,6910.38
+tmu,cell_area_um2,6946.45
 tmu,core_area_um2,63055.7
 tmu,die_area_um2,63055.7
 tmu,excepted_endpoints,8
 tmu,exceptions,4
-tmu,hold_slack_ns,-0.030615
+tmu,hold_slack_ns,-0.043319
 tmu,max_delays_ns,0.9434
 tmu,period_ns,0.9434
-tmu,power_mw,259.456
-tmu,setup_slack_ns,-0.17227
+tmu,power_mw,259.734
+tmu,setup_slack_ns,-0.194083
 tmu,synth_cells,38807
 tmu,timed_endpoints,43548
-tmu,wire_length_um,513545
+tmu,wire_length_um,527633
 tmu_pipe,bench_hit_latency_cycles,17
 tmu_pipe,bench_hit_samples_per_clock,4
 tmu_pipe,cell_area_um2,4264.77

@@ -356,5 +356,90 @@ That database is rejected. Its cell audit fails: the ECO session never set the a
 repair used withdrawn cells (257 HB4xp67 hold buffers, 25 other HB cells and two SLVT scan flops).
 ``signoff run --only parasitics,corners,slack,electrical -D variant=eco`` on it reads setup -1,076.6 ps at
 SS from ``pt_in[245]`` to ``u_passthrough.stage1_q[245]``, whose D pin sees 2.86 ns of slew, 142 slew and
-9 capacitance misses, and hold -7.5 ps at FF. Its cause is not traced yet. ``eco.tcl`` now sets the
-approved list before any repair and places each buffer that it adds at its flop; neither change has run.
+9 capacitance misses, and hold -7.5 ps at FF. The cause is the route of the changed nets: the input buffer
+``input433`` drives 98.6 fF there, about four times the die's width in wire, because global routing around
+the kept wires ended with 503 overflows and the detailed router took the detours.
+
+Routed ECO with a full route and the denser power mesh (toproute7 eco4)
+-----------------------------------------------------------------------
+
+The fourth run changed three things. ``eco.tcl`` sets the approved cell list before any repair, buffers
+``scan_out[16]`` to ``scan_out[19]`` at their pins, and repairs with 20% slew and capacitance margins and a
+20 ps setup margin. A new stage (``flow/tmu/power_mesh.tcl``) adds a copy of every M7, M8 and M9 strap
+half way to the next pair, with the grid's own via arrays at the new crossings, before any signal is
+routed again. And ``eco_route.tcl`` removes every signal wire and routes the die again from a fresh global
+route, since the route of the changed nets alone had made the detours above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Repair (``6_0_eco.log``)
+     - 270 slew misses mended with 99 buffers and 151 resized cells; 331 hold buffers, hold +8.0 ps in the
+       flow's view, no endpoint left for the script's own buffers; setup +20.2 ps after 17 resized cells
+   * - Power mesh (``6_0_eco_mesh.log``)
+     - 132 straps (M7 copies within 1 um of the pass-through pins left out) and 7,663 via arrays
+   * - Global route
+     - no overflow; M7 capacity 931,472 against 1,030,823 before, 12.4% used
+   * - Detailed route
+     - 18,235, 2,706, 2,002, 41, 13, 13 and 0 violations, 3 hours 37 minutes on 14 threads
+   * - Final report (``6_final_corners.rpt``)
+     - setup -194.1 ps (SS), hold -17.1 ps (SS) and -35.8 ps (FF, a scan shift path behind a gated
+       clock); 45,630 cells, 3,440 hold buffers (3.61% of the cell area); cell audit PASS at 4.9% SLVT
+
+The route undid most of the repair. Every net took a new path, so the parasitics that the repair had read
+no longer hold: the worst setup path is again in the fill drain (``arrival_read_q[0]`` to ``read_id[4]``),
+where an AND3x1 now drives 34.8 fF with a 404 ps slew. Repair before a full route only pays where the
+route keeps its shape, and the ECO's next revision should reroute only the changed nets with the
+overflow cleared, then repair once more on the new parasitics.
+
+IR trials on the toproute7 database, outside the flow and with sign-off's sheet resistances and power,
+chose the mesh. Feeding each bump pad over the straps under it, rather than at one point a strap, took VDD
+from 5.12% to 3.34%. With the bumps on a regular 50 um array per rail (``scripts/bump_sources.tcl``),
+copies of the M8 and M9 straps brought it to 2.37%, and M7 copies as well to 1.89% (VSS 1.90%). Sources on every M7 strap, an ideal M7, still read 1.22%, so the rest lies in M6 and below.
+
+``signoff run signoff/tmu.toml -D variant=eco -j 14 --record`` on this database ended in SIGNOFF FAIL
+with 25 checks passed and ir, slack, clocks and electrical failed. The ir check failed only on its two
+pending rows, under which nothing failed any more, and the port-buffer row of electrical likewise; the rows
+are removed. DRC passed on 129 of the die's 644 windows, LVS passed, and power reads 259.7 mW. The deck's markers in
+the 20 rules that sign-off does not judge rose from 113,730 to 196,170; 107,873 of them are V7.M8.AUX.2
+and 20,300 V6.M7.AUX.2, which mark the grid's via arrays, and the ECO's mesh added 7,663 of those arrays.
+The earlier run's split by rule was not kept. The IR drop now passes: 13.2 mV (1.89%) on VDD and 13.3 mV (1.90%) on VSS at 260 mW, fed at
+720 and 560 points under the bump pads. The port buffers pass. Slack, electrical and clocks fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before the ECO (toproute7)
+     - After it (toproute7 eco4)
+   * - setup, func SS
+     - -172.3 ps, 18 endpoints
+     - -194.1 ps, 26 endpoints
+   * - port budget, func SS
+     - met
+     - -12.1 ps, ``u_pipe3/scan_out[3]`` to ``scan_out[15]``
+   * - hold, SS / TT / FF
+     - -30.6 / -28.8 / -26.9 ps
+     - -42.5 / -43.3 / -42.8 ps at ``pt_in[147]``
+   * - port-register skew, SS
+     - within 47.2 ps
+     - 66.7 ps, 77 of 1,279 registers
+   * - slew over 320 ps, SS
+     - 310 pins, worst 1.004 ns
+     - 219 pins, worst 0.715 ns
+   * - capacitance
+     - 11 pins, worst 109.3 fF
+     - 1 pin, 101.7 fF
+   * - IR drop, VDD / VSS
+     - 5.12% / 5.89%
+     - 1.89% / 1.90%
+
+The port skew is new: the full route also rerouted the clock nets, which the next revision must keep.
+``make flat-sta`` on the ECO's database reads setup -377.3 ps (func SS) from ``pipe_fill_data[180]`` into
+``u_pipe0``, where one INVx6 drives 113.2 fF, +409.9 ps in shift mode, and hold -81.9 ps (SS) and -59.7 ps
+(FF) at input ports in both modes. The 208 gated clock nets hold with +12.6 ps (SS) and +3.2 ps (FF), and
+``scan_en`` settles within 1,301.7 ps (SS). @SCAN@ Excerpts are in
+``runs/excerpts/tmu/toproute7_eco4.txt``, and ``runs/tmu_route.png`` is now the ECO's routed layout.
+

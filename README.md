@@ -54,21 +54,22 @@ committed RTL, and top-level figures from the runs named.
 | Partition outline | follows 52% | 133.45 x 88.81 um | route3 |
 | Die aspect | 1.2:1 | 275.08 x 229.23 um, 1.200 | toproute4 |
 | Channel between partition columns | at most 12 um | 8.05 um | toproute4, layout report |
-| SLVT share of instances | at most 28% | 12.6% partition (route3), 4.9% top routed (toproute7) | layout report |
-| Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.28% top routed before its ECO (toproute7) | layout report |
+| SLVT share of instances | at most 28% | 12.6% partition (route3), 4.9% top after its routed ECO (toproute7 eco4) | cell audit, layout report |
+| Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.61% top after its routed ECO (toproute7 eco4) | layout report |
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
 | Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the routed top before its ECO, with the final partition (toproute7) | scan-sim |
 | Four-state reset simulation, control outputs known after reset | none unknown | none unknown, RTL; six power-up states agree at gate level (toproute5) | reset-sim |
-| `tmu` full sign-off | SIGNOFF PASS | SIGNOFF FAIL on the routed database before its ECO: 26 checks pass, slack, electrical and IR drop fail | toproute7 |
-| `tmu` setup, func, SS | slack 0 | -172.3 ps, 18 of 21,237 endpoints, before the ECO | toproute7 |
-| `tmu` hold, func and shift, SS / TT / FF | slack 0 | -30.6 / -28.8 / -26.9 ps at the `pt_in` inputs, before the ECO | toproute7 |
-| `tmu` slew and capacitance | Liberty and SDC limits | 310 pins over slew at SS (worst 1.004 ns), 11 over capacitance (worst 109.3 fF), before the ECO | toproute7 |
-| `tmu` static IR drop | at most 2.0% | 5.12% VDD (35.9 mV), 5.89% VSS (41.2 mV) | toproute7 |
-| `tmu` power, workload at TT | none | 259.5 mW, each partition counted at the 55.1 mW of its own run | toproute7 |
-| Flat timing across both levels | slack 0 | routed top before its ECO, sign-off's SPEF at both levels: setup -301.0 ps (func SS, fill broadcast into `u_pipe0`), +420.0 ps (shift SS); hold -69.8 ps (SS) and -47.6 ps (FF) at input ports, both modes | flat-sta, toproute7 |
-| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS), hold +7.6 ps (SS) and -7.2 ps (FF), routed top before its ECO | flat-sta, toproute7 |
-| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,324.8 ps (SS), 858.9 ps (FF), routed top before its ECO | flat-sta, toproute7 |
-| DRC and LVS of `tmu` | clean | DRC clean on 129 of the die's 644 windows of 10 um (113,730 markers in 20 rules that stock blocks also break are not judged); LVS clean (metal and vias traced to every pin, no device extraction in the kit) | toproute7 |
+| `tmu` full sign-off | SIGNOFF PASS | SIGNOFF FAIL after the routed ECO: slack, electrical and clocks fail, 25 checks pass (IR drop failed only on its two pending rows, since removed) | toproute7 eco4 |
+| `tmu` setup, func, SS | slack 0 | -194.1 ps, 26 of 21,237 endpoints (-172.3 ps before the ECO); port budget -12.1 ps at `scan_out[15]` | toproute7 eco4 |
+| `tmu` hold, func and shift, SS / TT / FF | slack 0 | -42.5 / -43.3 / -42.8 ps at `pt_in[147]` (-30.6 / -28.8 / -26.9 ps before the ECO) | toproute7 eco4 |
+| `tmu` port-register skew | at most 47.2 ps | 66.7 ps (SS), 77 of 1,279 port registers | toproute7 eco4 |
+| `tmu` slew and capacitance | Liberty and SDC limits | 219 pins over slew at SS (worst 0.715 ns), 1 over capacitance (101.7 fF); 310 and 11 before the ECO; every port buffered | toproute7 eco4 |
+| `tmu` static IR drop | at most 2.0% | 1.89% VDD (13.2 mV), 1.90% VSS (13.3 mV), with the ECO's M7 to M9 mesh and the feed points under each bump pad; 5.12% and 5.89% before | toproute7 eco4 |
+| `tmu` power, workload at TT | none | 259.7 mW, each partition counted at the 55.1 mW of its own run | toproute7 eco4 |
+| Flat timing across both levels | slack 0 | after the routed ECO, sign-off's SPEF at both levels: setup -377.3 ps (func SS, fill broadcast into `u_pipe0`), +409.9 ps (shift SS); hold -81.9 ps (SS) and -59.7 ps (FF) at input ports, both modes (before the ECO: -301.0, -69.8 and -47.6 ps) | flat-sta, toproute7 eco4 |
+| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS) and 33.6 ps (FF), hold +12.6 ps (SS) and +3.2 ps (FF), after the routed ECO | flat-sta, toproute7 eco4 |
+| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,301.7 ps (SS), 826.8 ps (FF), after the routed ECO | flat-sta, toproute7 eco4 |
+| DRC and LVS of `tmu` | clean | DRC clean on 129 of the die's 644 windows of 10 um (196,170 markers in 20 rules that stock blocks also break are not judged, against 113,730 before the ECO's mesh); LVS clean (metal and vias traced to every pin, no device extraction in the kit) | toproute7 eco4 |
 
 ## State
 
@@ -77,44 +78,37 @@ with its two staging SRAMs, 34 macros. From here an RTL change needs a reason fr
 finding or a failing test, named in its commit.
 
 The partition `tmu_pipe` is signed off: its full `signoff run` on the routed database ends in SIGNOFF PASS.
-The top `tmu` is routed with no router violation and streamed to GDS (toproute7). Its first full
-`signoff run`, on the routed database before the ECO, ends in SIGNOFF FAIL on slack, electrical and IR
-drop, and the design as a whole is not signed off. The routed ECO (`make top-eco`) repairs slew,
-setup and hold on that database and reroutes the changed nets; its first complete result was rejected (see below). Each miss stands in
-`signoff/pending`.
+The top `tmu` is routed with no router violation and streamed to GDS. Its final database is the routed
+ECO's (toproute7 eco4, `make top-eco`): repair on the routed parasitics, a buffer at every scan output,
+M7 to M9 power straps at half pitch and a full route of the repaired database. Its full `signoff run`
+ends in SIGNOFF FAIL on slack, electrical and clocks, and the design as a whole is not signed off. IR
+drop, which failed before the ECO, now passes. Each miss stands in `signoff/pending`.
 
 Open items and known weaknesses:
 
-- The top's routed database misses setup by 172.3 ps (func SS) on a functional path in the fill drain, hold
-  by up to 30.6 ps at the `pt_in` inputs, and the slew limit at 310 pins (worst 1.004 ns) and the
-  capacitance limit at 11 (toproute7, before the ECO). The global-route stage has no repair, and the routed
-  picture (`runs/tmu_route.png`) shows long M6 and M7 detours over the east partitions, where the fill
-  broadcast and the pass-through bus meet. The routed ECO is the fix: in its first run (`eco.tcl`, repair on
-  the routed parasitics) the flow's view reached +9.2 ps setup, with 257 hold buffers and 23 more in front
-  of endpoints that `repair_timing` left, and 2,844 nets to reroute. Its first detailed route stopped after
-  35 minutes with DRT-1231 on the scan enable of a miss-queue flop whose net it had not touched; the route
-  is now a stage of its own that starts again with that net unrouted. The restarted route finished with no
-  violation, but that database is rejected: the ECO session had not set the approved cell list, so its
-  cell audit fails on 282 HB delay cells and two SLVT flops, and sign-off's timing reads -1,076.6 ps at
-  `pt_in[245]`, whose flop sees 2.86 ns of slew. `eco.tcl` now sets the list first; it has not run since. The ECO does not yet hold the flow to sign-off's capacitance limit
-  (92.16 fF, where the flow repairs to Liberty's 368 fF and more), and the ports `scan_out[16]` to
-  `scan_out[19]`, which the partitions' chains drive straight, have no buffer, which the electrical check
-  also fails. A full rebuild takes about 95 minutes for the partition, 65 for the top up to global routing,
-  2 hours 45 minutes for the top's detailed route; the ECO's own time is not known yet.
-- Flat timing of the routed top before its ECO misses setup by 301.0 ps (func SS) from the drain's
-  `pipe_fill_data` register into `u_pipe0`: an INVx3 drives 104.6 fF with a 546 ps slew, and the
-  partition's first hold buffer then takes 797 ps. The top's own timing reads the partition through its
-  Liberty view, whose setup and hold constraints at the inputs are single values taken at the partition
-  run's input slew, so such a slew costs nothing there, and the top's slack is trusted only once the
-  electrical check passes. Hold misses by 69.8 ps (SS) and 47.6 ps (FF) at input ports and
-  by up to 8.5 ps (FF) at partition outputs. The flat session takes the mean clock arrival of all registers
-  as the port reference, 20 to 42 ps away from the top's own.
-- The top's static IR drop is 5.12% on VDD and 5.89% on VSS against its 2.0% share (toproute7), worst at
-  the partitions of the south row. The average drop, 15.7 mV (2.2%), is already over the share, so the mesh
-  as a whole is short rather than one spot: the top draws about 259 mW on 0.063 mm2, and its M8 and M9
-  straps are 1.6 um wide on a 10.8 um pitch, which sign-off takes at 0.401 ohm a square, fed at bumps on a
-  50 um grid per rail. Wider and denser M8 and M9 straps with more feed points under each bump are the next
-  step; no signal uses those layers, so they can be added to the routed database as a stage of their own.
+- After the routed ECO the top misses setup by 194.1 ps (func SS) in the fill drain's read path, hold by
+  up to 43.3 ps at the `pt_in` inputs, the port-register skew limit by 19.5 ps, the slew limit at 219 pins
+  (worst 0.715 ns) and the capacitance limit at one pin (toproute7 eco4). Before it they were 172.3 ps,
+  30.6 ps, within the limit, 310 pins and 11 pins (toproute7). The ECO repaired on the routes of the
+  base database, reaching +20.2 ps setup and +8.0 ps hold in the flow's view, and then routed every net
+  again, the clock nets too, so most of what it read no longer holds. Routing only the changed nets had
+  failed the other way: around the kept wires, global routing ended with 503 overflows and one input took
+  a 98.6 fF detour to its flop (2.86 ns of slew). The next revision is to keep the clock nets and
+  unchanged nets, clear the overflow of the changed ones, and repair once more on the new parasitics. The
+  ECO's detailed route took 3 hours 37 minutes on 14 threads; a full rebuild takes about 95 minutes for
+  the partition and 4 hours for the top.
+- Flat timing after the routed ECO misses setup by 377.3 ps (func SS, toproute7 eco4; 301.0 ps before the
+  ECO) from the drain's `pipe_fill_data[180]` register into `u_pipe0`: one INVx6 drives the fill bit to
+  the partitions with 113.2 fF, and the output of the partition's first hold buffer switches 881.8 ps later. The
+  top's own timing reads the partition through its Liberty view, whose setup and hold constraints at the
+  inputs are single values taken at the partition run's input slew, so such a slew costs nothing there,
+  and the top's slack is trusted only once the electrical check passes. Hold misses by 81.9 ps (SS) and
+  59.7 ps (FF) at input ports. The flat session takes the mean clock arrival of all registers as the port
+  reference, which differs from the top's own.
+- The top's static IR drop, 1.89% (VDD) and 1.90% (VSS) against its 2.0% share (toproute7 eco4), leaves
+  little margin. An IR run with ideal M7 straps still read 1.22%, so a further cut needs denser M6 straps
+  or M7 straps over the pass-through pin columns, where the ECO's mesh leaves them out. The supply bumps
+  are the project's assumption (a 50 um array per rail, 16 um pads, each feeding the M9 straps under it).
 - The gate-level reset simulation in four-state logic goes unknown at the first configuration beat through X
   pessimism in the miss queue's state logic (a next state of (QN | a) & (!QN | b) with a = b = 0), so the
   four-state check runs on the RTL. At gate level, six random power-up states of the top after its tree
@@ -133,10 +127,8 @@ Open items and known weaknesses:
 - The SRAMs have typical timing views only, so every figure that rests on them is an estimate. Sign-off adds
   the specification's SRAM powers to the power in their Liberty, so the partition's 41.3 mW of SRAM power is
   pessimistic by about 23 mW.
-- The supply bump pattern of the top's IR analysis (a 50 um grid per rail under 16 um pads) is the project's
-  assumption.
-- The review findings C4 (replay power), C5 (`scan_en` settling at the row gates, untimed in sign-off) and
-  C6 (gated clock skew and hold at the top) stay open; C5 and C6 wait for the routed top.
+- The review finding C4 (replay power) stays open. C5 (`scan_en` settling at the row gates) and C6 (gated
+  clock hold at the top) are closed by flat timing after the routed ECO.
 - The lookup model checks one set, two probe positions and two queue entries, and the message model has no
   eviction.
 - A hit takes 17 cycles, one more than the plan's 16, and `l1_req_valid` is gated by the synchronised reset
@@ -166,8 +158,9 @@ Open items and known weaknesses:
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make cases` | Reference model self-test and the bench cases |
 | `make pipe-route`, `make pipe-eco`, `make pipe-views` | `tmu_pipe` to its routed and repaired GDS, and its views for the top (LEF, Liberty at each corner, netlist, GDS) |
-| `make top-grt`, `make top-route`, `make top-eco` | `tmu` through global routing, detailed routing and its ECO, on the partition's views |
+| `make top-grt`, `make top-route`, `make top-eco` | `tmu` through global routing, detailed routing and its ECO (repair, M7 to M9 mesh at half pitch, full route), on the partition's views |
 | `make feeds` | The partition's IR feed points from the top's floorplan (`signoff/tmu_pipe_feeds.toml`) |
+| `make bump-sources` | The top's IR feed points under each supply bump, on the ECO's mesh (the generated block in `signoff/tmu.toml`) |
 | `make reset-sim`, `make scan-sim` | Four-state reset simulation of the RTL, scan shift simulation of the final netlists |
 | `make flat-sta`, `make layout-report` | Flat timing across both levels with the gated clock nets and `scan_en` settling, and each level's physical report |
 | `make signoff` | Both levels to GDS, `signoff run` at each, then the project's own checks |
