@@ -440,6 +440,8 @@ The port skew is new: the full route also rerouted the clock nets, which the nex
 ``make flat-sta`` on the ECO's database reads setup -377.3 ps (func SS) from ``pipe_fill_data[180]`` into
 ``u_pipe0``, where one INVx6 drives 113.2 fF, +409.9 ps in shift mode, and hold -81.9 ps (SS) and -59.7 ps
 (FF) at input ports in both modes. The 208 gated clock nets hold with +12.6 ps (SS) and +3.2 ps (FF), and
-``scan_en`` settles within 1,301.7 ps (SS). @SCAN@ Excerpts are in
+``scan_en`` settles within 1,301.7 ps (SS). ``make scan-sim`` passes on all 20 chains of the ECO's netlist
+with the final partition (7,224 shift cycles), and ``make layout-report`` passes at both levels: 4.92% SLVT,
+3.61% hold buffers and 56.14% utilisation outside the macros at the top. Excerpts are in
 ``runs/excerpts/tmu/toproute7_eco4.txt``, and ``runs/tmu_route.png`` is now the ECO's routed layout.
 

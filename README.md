@@ -57,7 +57,7 @@ committed RTL, and top-level figures from the runs named.
 | SLVT share of instances | at most 28% | 12.6% partition (route3), 4.9% top after its routed ECO (toproute7 eco4) | cell audit, layout report |
 | Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.61% top after its routed ECO (toproute7 eco4) | layout report |
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
-| Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the routed top before its ECO, with the final partition (toproute7) | scan-sim |
+| Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its routed ECO, with the final partition (toproute7 eco4) | scan-sim |
 | Four-state reset simulation, control outputs known after reset | none unknown | none unknown, RTL; six power-up states agree at gate level (toproute5) | reset-sim |
 | `tmu` full sign-off | SIGNOFF PASS | SIGNOFF FAIL after the routed ECO: slack, electrical and clocks fail, 25 checks pass (IR drop failed only on its two pending rows, since removed) | toproute7 eco4 |
 | `tmu` setup, func, SS | slack 0 | -194.1 ps, 26 of 21,237 endpoints (-172.3 ps before the ECO); port budget -12.1 ps at `scan_out[15]` | toproute7 eco4 |
