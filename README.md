@@ -106,7 +106,8 @@ Open items and known weaknesses:
   59.7 ps (FF) at input ports. The flat session takes the mean clock arrival of all registers as the port
   reference, which differs from the top's own.
 - The top's static IR drop, 1.89% (VDD) and 1.90% (VSS) against its 2.0% share (toproute7 eco4), leaves
-  little margin. An IR run with ideal M7 straps still read 1.22%, so a further cut needs denser M6 straps
+  little margin. An IR trial on the toproute7 database with ideal M7 straps, outside the flow and not a
+  sign-off figure, still read 1.22%, so a further cut needs denser M6 straps
   or M7 straps over the pass-through pin columns, where the ECO's mesh leaves them out. The supply bumps
   are the project's assumption (a 50 um array per rail, 16 um pads, each feeding the M9 straps under it).
 - The gate-level reset simulation in four-state logic goes unknown at the first configuration beat through X
