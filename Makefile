@@ -60,10 +60,10 @@ feeds: top-floorplan
 	  openroad -exit -no_splash -threads 1 scripts/feed_points.tcl
 
 # SUPPLY BUMPS OF THE TOP'S IR ANALYSIS
-# Feed points on the M9 straps under each bump pad of the ECO's mesh. The block in signoff/tmu.toml
-# is committed, and this target writes it again.
-bump-sources: top-eco
-	TOP_DB=$(TOP_BUILD)/results/asap7/tmu/eco/6_final.odb TOP_TOML=signoff/tmu.toml \
+# Feed points on the M9 straps under each bump pad, from the floorplan's grid. The block in
+# signoff/tmu.toml is committed, and this target writes it again.
+bump-sources: top-floorplan
+	TOP_DB=$(TOP_RESULTS)/2_floorplan.odb TOP_TOML=signoff/tmu.toml \
 	  openroad -exit -no_splash -threads 1 scripts/bump_sources.tcl
 
 # THE PROJECT'S OWN CHECKS

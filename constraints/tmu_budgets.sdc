@@ -12,6 +12,12 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
+# DESIGN RULES
+# Sign-off's slew and capacitance limits, set here so that every repair of the flow works to them and
+# not to the larger ones of some views. The partitions' views add their own 60 ps at each data input.
+set_max_transition 320 [current_design]
+set_max_capacitance 92.16 [current_design]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -172,7 +172,23 @@ by functional mode. Both modes use 28 ps of setup and 8 ps of hold uncertainty a
 on cells and nets, at the slow corner (SS, 0.63 V, 100 C) for setup and at both the slow and the fast corner
 for hold.
 
-Top-level port budgets count from the mean clock arrival at the registers.
+Top-level port budgets count from the mean clock arrival at the top's registers. Sign-off holds each register
+on a port path to within 5% of the period (47.17 ps) of that mean at every corner. The tree is built by the
+tool and then balanced in four groups: the shader port registers at the west end, the L1 port registers at
+the east end, the two pass-through stages where the channel crosses the spine, and the scan ports' first
+and last flops. A leaf buffer whose port registers are more than 20 ps late at the slow corner is fed one
+level higher up the tree, and one more than 20 ps early gets a buffer in front. The partitions' flops see
+the clock at their ``clk`` pin plus their own insertion delay (268 ps slow, 162 ps fast), which the tree
+builder leaves about 60 ps ahead of the top's flops. Each partition clock pin gets buffers in front until
+the sum is within 15 ps of the top's mean at the slow corner, so that both sides of every boundary register
+count from the same edge as their budgets do.
+
+A partition's timing view gives each input one setup and one hold value, taken at one input transition.
+The slow view takes them at 60 ps, and every view limits each data input of the partition to 60 ps, so the
+top's repair and sign-off keep every input at or under the transition that the setup figures assume. The
+fast and typical views take an ideal input, which gives the longest hold requirement. At the slow corner the
+view's hold values are therefore up to 22 ps short for an input that switches faster than 60 ps, and the
+flat timing check, which reads the partition's own netlist, judges those paths exactly.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +280,33 @@ along the M5 segments between them is counted in the partition's share.
 
 The SRAM powers for the analysis are estimates at full clock: 3 mW per 128x64, 1.5 mW per 64x28 and 6 mW per
 64x256.
+
+The top's pitches follow from its 2.0% share. We assume supply bumps on a 50 um array per rail, with 16 um
+pads that feed the M9 straps under them. The analysis runs below used the routed toproute7 database with
+sign-off's resistances and the workload's power (about 260 mW), and were made outside the flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Top grid
+     - Worst drop
+   * - M7, M8 and M9 pairs every 10.8 um, fed at one point a strap under each of 35 VDD bumps
+     - 5.12%
+   * - The same, fed over the straps under each pad
+     - 3.34%
+   * - M8 and M9 pairs every 5.4 um, bumps on the regular 50 um array
+     - 2.37%
+   * - M7, M8 and M9 pairs every 5.4 um
+     - 1.89%
+   * - The same with ideal M7
+     - 1.22%
+
+The top therefore repeats each net's M7, M8 and M9 straps every 5.4 um: pdngen lays them every 10.8 um and the
+floorplan adds a copy of each half way to the next pair, with the grid's own via arrays at the new crossings.
+M8 and M9 straps stay at 1.6 um, because the deck allows no wider shape there. M7 copies are left out over the
+pass-through bits, which need straight M7 tracks from the north and south edges down the channel. This leaves
+0.11% of margin on the share. More would need denser M6 straps, since an ideal M7 still reads 1.22%.
 
 Approved cells
 --------------

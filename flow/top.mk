@@ -76,7 +76,7 @@ $(TOP_BLACKBOX_NETLIST): $(TOP_STAMPS)/blackbox.sha
 top-synth-blackbox: $(TOP_BLACKBOX_NETLIST)
 
 # FLOORPLAN, SCAN FLOPS, MACROS, TAPS, GRID AND PINS
-TOP_FLOORPLAN_TCL = $(addprefix flow/tmu/,floorplan.tcl scan.tcl rows.tcl macros.tcl pdn.tcl post_pdn.tcl pins.tcl) flow/common/dont_use.tcl
+TOP_FLOORPLAN_TCL = $(addprefix flow/tmu/,floorplan.tcl scan.tcl rows.tcl macros.tcl pdn.tcl post_pdn.tcl pins.tcl mesh.tcl) flow/common/dont_use.tcl
 $(eval $(call top_stamp,floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOORPLAN_TCL) flow/tmu/config.mk))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
@@ -168,14 +168,14 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.v: 
 top-route: $(TOP_RESULTS)/6_final.gds
 
 # ECO ON THE ROUTED DATABASE
-# Port buffers, slew, hold and setup repair on the routed database's own parasitics (eco.tcl), the
-# denser M7 to M9 power mesh (power_mesh.tcl), then a full global and detailed route of the repaired
-# database (eco_route.tcl) and the final stages as in the base variant.
+# Slew, capacitance, hold and setup repair on the routed database's own parasitics at both corners,
+# then an incremental route of the nets that the repair touched (eco.tcl), and the final stages as in
+# the base variant.
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/tmu/eco
 TOP_ECO_LOGS = $(TOP_BUILD)/logs/asap7/tmu/eco
-$(eval $(call top_stamp,eco,$(TOP_RESULTS)/6_final.odb flow/tmu/eco.tcl flow/tmu/layer_rc.tcl flow/tmu/config.mk flow/tmu/route.mk))
+$(eval $(call top_stamp,eco,$(TOP_RESULTS)/6_final.odb flow/tmu/eco.tcl flow/tmu/layer_rc.tcl flow/tmu/grt_layers.tcl flow/tmu/config.mk flow/tmu/route.mk))
 
-$(TOP_ECO_RESULTS)/6_0_eco_placed.odb: $(TOP_STAMPS)/eco.sha
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.sha
 	rm -f $@
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_routed.odb
@@ -184,19 +184,6 @@ $(TOP_ECO_RESULTS)/6_0_eco_placed.odb: $(TOP_STAMPS)/eco.sha
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	for corner in slow fast; do cp $(TOP_RESULTS)/6_final_$$corner.spef $(TOP_ECO_RESULTS)/6_0_routed_$$corner.spef; done
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-
-$(eval $(call top_stamp,eco_mesh,$(TOP_ECO_RESULTS)/6_0_eco_placed.odb flow/tmu/power_mesh.tcl))
-
-$(TOP_ECO_RESULTS)/6_0_eco_mesh.odb: $(TOP_STAMPS)/eco_mesh.sha
-	rm -f $@
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/power_mesh.tcl RUN_LOG_NAME_STEM=6_0_eco_mesh
-
-$(eval $(call top_stamp,eco_route,$(TOP_ECO_RESULTS)/6_0_eco_mesh.odb flow/tmu/eco_route.tcl flow/tmu/grt_layers.tcl flow/tmu/config.mk flow/tmu/route.mk))
-
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco_route.sha
-	rm -f $@
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_route
 
 $(eval $(call top_stamp,eco_final,$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_FINAL_TCL) flow/tmu/config.mk flow/tmu/route.mk))
 

@@ -24,6 +24,74 @@ proc view_insertion {corner} {
   return $rise
 }
 
+# Registers on port paths, by the ports' edge: shader ports west, L1 ports east, pass-through north
+# and south, and the scan ports.
+proc port_group {port} {
+  switch -glob -- $port {
+    req_* - res_* {return shader}
+    l1_* - fill_* {return l1}
+    pt_* {return pass_through}
+    scan_* {return scan}
+  }
+  return other
+}
+
+# A register is on a port path when the port reaches it, or it reaches the port, through logic
+# alone. Clock gates, SRAMs and partitions end a walk without counting.
+proc register_cell {master} {
+  return [regexp {^(SDF|DFF|ASYNC_DFF)} [$master getName]]
+}
+
+proc walk_ports {bterm} {
+  set found {}
+  set seen {}
+  set nets [list [$bterm getNet]]
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {$forward != [$term isInputSignal] || [$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[register_cell $master]} {
+        lappend found "[$inst getName]/CLK"
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {[$next getSigType] in {POWER GROUND} || $forward == [$next isInputSignal]} {
+          continue
+        }
+        lappend nets [$next getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc port_register_groups {} {
+  set groups {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk rst_n scan_en} || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [walk_ports $bterm] {
+      dict lappend groups [port_group $name] $pin
+    }
+  }
+  if {![dict size $groups]} {
+    utl::error FLW 951 "no registers on port paths"
+  }
+  return [dict map {group pins} $groups {lsort -unique $pins}]
+}
+
 sta::worst_slack_cmd max
 set flops {}
 foreach pin [sta::all_registers -clock_pins] {
@@ -32,6 +100,7 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 
+set port_groups [port_register_groups]
 set report [open $::env(REPORTS_DIR)/[expr {[info exists ::clock_report_name] ? $::clock_report_name : "4_clock_balance.rpt"}] w]
 foreach name [sta::scenes] {
   set corner $name
@@ -46,6 +115,19 @@ foreach name [sta::scenes] {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts $report [format "%s: top flops %d, arrival min %.1f mean %.1f max %.1f ps" $name [llength $times] \
     [lindex $times 0] $mean [lindex $times end]]
+  dict for {group pins} $port_groups {
+    set offsets {}
+    foreach pin $pins {
+      set arrivals [rise_arrivals $pin]
+      if {[dict exists $arrivals $name]} {
+        lappend offsets [expr {[dict get $arrivals $name] - $mean}]
+      }
+    }
+    set offsets [lsort -real $offsets]
+    puts $report [format "  %s port registers %d, from the flops' mean: min %+.1f mean %+.1f max %+.1f ps" $group \
+      [llength $offsets] [lindex $offsets 0] [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] \
+      [lindex $offsets end]]
+  }
   set insertion [view_insertion $corner]
   foreach inst [get_cells -filter "ref_name == tmu_pipe"] {
     set arrival [dict get [rise_arrivals [get_full_name $inst]/clk] $name]

@@ -58,6 +58,10 @@ export POST_PDN_TCL       = $(TMU_FLOW)/post_pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY      = 0.60
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TMU_ROOT)/flow/common/dont_use.tcl
+# Every repair_design works to the SDC's slew and capacitance limits less these margins, which cover
+# the step from estimated to routed parasitics.
+export SLEW_MARGIN        = 15
+export CAP_MARGIN         = 15
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 

@@ -118,47 +118,121 @@ foreach sram_pin $::staging_clock_pins {
   }
 }
 
-# INPUT PORT REGISTERS
-# An input port holds against the flops' mean arrival with no input delay, so a register that takes
-# a port late needs several hold buffers on the port. The fill register has no room for them beside
-# the staging SRAMs. Each leaf buffer whose flops take input ports with hold slack below -20 ps is
-# fed one level higher up the tree, which clocks those flops about one buffer earlier.
-set inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni {clk rst_n scan_en}} {
-    lappend inputs $port
+# PORT REGISTERS AND PARTITION CLOCKS
+# Sign-off holds every register on a port path to within 47.17 ps of the mean clock arrival of the
+# top's registers, at each corner. Leaves whose port registers sit more than 20 ps from that mean at
+# the slow corner are moved: a late leaf is fed one level higher up the tree, an early one gets a
+# buffer in front. The partitions' flops see the clock at their clk pin plus their own insertion,
+# which the tree builder leaves about 60 ps ahead of the top's flops, so each partition clock pin gets
+# buffers in front until it is within 15 ps of the mean.
+proc scene_arrival {pin} {
+  set arrivals [rise_arrivals $pin]
+  if {![dict exists $arrivals slow]} {
+    utl::error FLW 946 "no slow clock arrival at $pin"
+  }
+  return [dict get $arrivals slow]
+}
+
+proc register_mean {} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin $::top_clock_pins {
+    lappend times [scene_arrival $pin]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set ::clock_report_name 4_clock_balance_tree.rpt
+source $::env(TMU_FLOW)/clock_report.tcl
+unset ::clock_report_name
+set ::top_clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  set cell [[[$pin instance] cell] name]
+  if {$cell ne "tmu_pipe" && ![string match fakeram* $cell]} {
+    lappend ::top_clock_pins [get_full_name $pin]
   }
 }
-set late_leaves {}
-foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max -20] {
-  set term [sta::sta_to_db_pin [get_property $path endpoint]]
-  if {$term eq "NULL" || $term eq ""} {
-    continue
+set port_pins [lsort -unique [concat {*}[dict values [port_register_groups]]]]
+utl::info FLW 947 "port registers: [llength $port_pins] of [llength $::top_clock_pins] registers"
+
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set skew_target 20.0
+set inserted 0
+for {set round 0} {$round < 3} {incr round} {
+  set mean [register_mean]
+  set leaves {}
+  foreach pin $port_pins {
+    set leaf [tree_driver [[sta::sta_to_db_pin [get_pins $pin]] getNet]]
+    if {$leaf ne "" && [string match {BUF*} [[$leaf getMaster] getName]]} {
+      dict lappend leaves [$leaf getName] [expr {[scene_arrival $pin] - $mean}]
+    }
   }
-  set clock_pin [[$term getInst] findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    continue
+  set moved 0
+  dict for {name offsets} $leaves {
+    set worst [tcl::mathfunc::max {*}$offsets]
+    set least [tcl::mathfunc::min {*}$offsets]
+    set leaf [[ord::get_db_block] findInst $name]
+    if {$worst > $skew_target && $least > -$skew_target} {
+      set parent [tree_parent [[$leaf findITerm A] getNet]]
+      if {$parent ne ""} {
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $parent
+        incr moved
+      }
+    } elseif {$least < -$skew_target && $worst < $skew_target} {
+      set input [[$leaf findITerm A] getNet]
+      set buffer [odb::dbInst_create [ord::get_db_block] $delay_master clkbuf_skew_$inserted]
+      $buffer setLocation {*}[$leaf getLocation]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create [ord::get_db_block] clknet_skew_$inserted]
+      $net setSigType CLOCK
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $net
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      incr inserted
+      incr moved
+    }
   }
-  set leaf [tree_driver [$clock_pin getNet]]
-  if {$leaf ne "" && [string match {BUF*} [[$leaf getMaster] getName]] && $leaf ni $late_leaves} {
-    lappend late_leaves $leaf
+  estimate_parasitics -placement
+  utl::info FLW 948 [format "port registers, round %d: mean %.1f ps, %d leaves changed" $round $mean $moved]
+  if {$moved == 0} {
+    break
   }
 }
-set moved 0
-foreach leaf $late_leaves {
-  set parent [tree_parent [[$leaf findITerm A] getNet]]
-  if {$parent eq ""} {
-    continue
+
+set insertion [view_insertion slow]
+foreach inst [get_cells -filter "ref_name == tmu_pipe"] {
+  set name [get_full_name $inst]
+  for {set count 0} {$count < 6} {incr count} {
+    sta::worst_slack_cmd max
+    set offset [expr {[scene_arrival $name/clk] + $insertion - [register_mean]}]
+    if {$offset > -15.0} {
+      break
+    }
+    set pin [[ord::get_db_block] findInst $name]
+    set clock_pin [$pin findITerm clk]
+    set input [$clock_pin getNet]
+    set buffer [odb::dbInst_create [ord::get_db_block] $delay_master clkbuf_skew_$inserted]
+    set box [$clock_pin getBBox]
+    $buffer setLocation [$box xCenter] [$box yCenter]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create [ord::get_db_block] clknet_skew_$inserted]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    incr inserted
+    estimate_parasitics -placement
   }
-  [$leaf findITerm A] disconnect
-  [$leaf findITerm A] connect $parent
-  incr moved
+  utl::info FLW 949 [format "%s/clk: %+.1f ps from the mean after %d buffers" $name $offset $count]
 }
-estimate_parasitics -placement
-utl::info FLW 944 "leaf buffers of input port registers fed one level up: $moved"
+utl::info FLW 950 "clock delay buffers added: $inserted"
 
 # REPAIR
+# To sign-off's slew and capacitance limits (the SDC) with the flow's margins, then setup and hold.
+repair_design_helper
 repair_timing_helper
 
 # The fill register and its hold buffers crowd the 14 um channel between the staging SRAMs, so the

@@ -2,8 +2,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(TMU_FLOW)/layer_rc.tcl
+
+# ROUTED PARASITICS
 # The parasitics come before the constraints, so that the port budgets' reference register is chosen
-# from the routed clock arrivals, as sign-off chooses it, and not from the tree without wires.
+# from the routed clock arrivals, as sign-off chooses it.
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed_$corner.spef
@@ -12,36 +14,47 @@ set ::clock_tree_built 1
 read_sdc $::env(TMU_FLOW_SDC)
 
 set block [ord::get_db_block]
+set start [clock seconds]
 
-# PORT BUFFERS
-# The partitions' last chain flops drive scan_out[16] to scan_out[19] straight, so each port gets a
-# buffer of its own next to its pin, which the repair below can size.
-set ports_buffered 0
-foreach port_name {scan_out[16] scan_out[17] scan_out[18] scan_out[19]} {
-  set bterm [$block findBTerm $port_name]
-  set box [$bterm getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -location $location \
-    -buffer_name scan_out_buffer_$ports_buffered -net_name scan_out_buffer_net_$ports_buffered
-  incr ports_buffered
+# NET SIGNATURES
+# A net is routed again only when one of its pins changed: a new or removed pin, a new master or a
+# moved instance.
+proc net_signature {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # REPAIR
 # Slew and capacitance first, then hold with scan_en free, as in the tree stage. Setup is repaired
-# with scan_en held at 0, because sign-off holds it constant in both modes and the flow's own timing
-# of the scan_en tree at the functional period would spend the repair on paths that never switch.
-# Every net is routed again afterwards, so slew, capacitance and setup are repaired with margins.
+# with scan_en held at 0, because sign-off holds it constant in both modes.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -hold -hold_margin 8 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 
 # HOLD ENDPOINTS THAT THE REPAIR LEFT
-# repair_timing can leave a few hold endpoints (RSZ-0064): on the routed toproute7 database it stopped
-# at a pass-through input. Each flop data pin still under the margin at either corner gets a buffer in
-# front of it, up to three, while its setup slack stays above 50 ps.
-set hold_floor [sta::time_sta_ui 8e-12]
+# repair_timing can leave a few hold endpoints (RSZ-0064). Each flop data pin still under the margin
+# at either corner gets a buffer in front of it, up to three, while its setup slack stays above 50 ps.
+set hold_floor [sta::time_sta_ui 5e-12]
 set setup_floor [sta::time_sta_ui 50e-12]
 set mended 0
 foreach pin [all_registers -data_pins] {
@@ -61,11 +74,71 @@ foreach pin [all_registers -data_pins] {
   }
 }
 utl::info FLW 972 "ECO: $mended buffers in front of hold endpoints that repair_timing left"
+
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 20 -verbose
+repair_timing -setup -setup_margin 10 -verbose
+unset_case_analysis [get_ports scan_en]
+
+# LEGALISATION
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement -max_displacement {60 60}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
-# The incremental global route is left unfinished: eco_route.tcl routes every net again.
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+# CHANGED NETS
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set rerouted {}
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $name
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend rerouted $name
+}
+utl::info FLW 973 "ECO: $added cells added, $resized resized, [llength $rerouted] nets to route again"
+if {[llength $clock_nets]} {
+  utl::warn FLW 975 "ECO: clock nets touched: $clock_nets"
+}
+
+# INCREMENTAL ROUTE
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+utl::info FLW 976 "ECO: [expr {[clock seconds] - $start}] s from repair to fill"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

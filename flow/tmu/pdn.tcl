@@ -10,7 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the west ports' M4 pins, and the detailed route stalled there with over 200 shorts and spacing
 # violations. The east edge keeps about 1.7 um between the last pair and its pins. M6 runs at 5.4 um over the whole
 # die, which puts a strap within 2.7 um of every point of the partitions' SRAM bands. M7 to M9 carry
-# the current down from the supply bumps on M9.
+# the current down from the supply bumps on M9, and mesh.tcl adds a copy of each of their straps at half
+# pitch once the pins are placed.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

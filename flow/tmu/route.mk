@@ -1,9 +1,12 @@
 # GLOBAL ROUTE
-# Repair on global-route parasitics took over 25 minutes here, most of it on hold buffers whose every
-# insertion reroutes nets incrementally, and it stalled once. The tree stage repairs with a 20 ps setup
-# margin instead, and the routed database gets a repair of its own where sign-off asks for one.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance, setup and hold are repaired again on global-route parasitics, and the touched nets
+# are routed again incrementally, so that the detailed route starts from a repaired database.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL   = $(TMU_FLOW)/grt_layers.tcl
+
+# DETAILED ROUTE
+# A marker report after every pass, to see where the router spends its passes.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 
 # FINAL REPORT AND GDS
 # The partitions come in as the partition's own GDS. The staging SRAMs have none.

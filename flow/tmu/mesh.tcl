@@ -1,17 +1,13 @@
 # M7 TO M9 AT HALF PITCH
-# Each net's M7, M8 and M9 straps repeat every 10.8 um in pdn.tcl, and the top's static drop was
+# pdngen repeats each net's M7, M8 and M9 straps every 10.8 um, which left the top's static drop at
 # 5.12% on VDD against its 2.0% share (toproute7). Each strap gets a copy of the same width half way
 # to the next pair, so that the new crossings take the grid's own via arrays:
 # - M7 straps (0.544 um, pairs 0.32 um apart) move 5.4 um east;
 # - M8 and M9 straps (1.6 um, pairs 0.8 um apart) move 5.2 um (VSS) and 5.6 um (VDD), which leaves
 #   1.2 um on either side of the copies. The deck allows no M8 or M9 shape wider than 2 um, so the
 #   straps could not simply be widened.
-# The ECO's route runs after this stage, so signals keep clear of the new M7 straps. No M7 copy is
-# made within 1 um of an M7 pin, so the pass-through pins on the north and south edges keep their
-# tracks free.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_placed.odb 6_0_routed.sdc
-
+# No M7 copy is made within 1 um of an M7 pin, so the pass-through bits keep their straight M7 tracks
+# from the north and south edges down the channel.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
@@ -149,5 +145,3 @@ foreach net_name {VDD VSS} {
   }
 }
 utl::info FLW 982 "power mesh: $vias via arrays added"
-
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_mesh.odb
