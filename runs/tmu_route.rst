@@ -445,3 +445,70 @@ with the final partition (7,224 shift cycles), and ``make layout-report`` passes
 3.61% hold buffers and 56.14% utilisation outside the macros at the top. Excerpts are in
 ``runs/excerpts/tmu/toproute7_eco4.txt``, and ``runs/tmu_route.png`` is now the ECO's routed layout.
 
+Flat timing port reference
+--------------------------
+
+The flat session reads the same SDC as sign-off, and ``at_mean_arrival`` there averaged the clock arrival
+over all 22,966 registers and SRAMs of both levels, since the partitions' flops are real cells in that
+session. The top's own sign-off sees each partition and SRAM as a macro, so its mean covers the top's 9,568
+registers, every one of them and not only the 1,279 on port paths, which enter only its skew check
+("mean 0.5203" in the clocks check at SS). The partitions' flops sit earlier on the tree, so the flat
+mean was 39.3 ps early at SS and 18.2 ps early at FF, and every port budget counted from about that much
+too early. ``scripts/flat_sta.tcl`` now narrows the registers that this measure reads to the top's own while
+the SDC is read, prints the reference of each mode and corner, and stops when no register of the top is
+left or no reference pin is chosen. With a top netlist that holds only the four partitions it stops with
+"port reference: none of the 13396 registers belongs to the top".
+
+``make flat-sta TOP_VARIANT=eco`` ran before and after the change on the ECO's database (toproute7 eco4),
+one session at a time. The worst paths are the same before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+     - Worst path
+   * - Reference, SS
+     - 481.0 ps, 22,966 registers and SRAMs
+     - 520.3 ps, 9,568 registers
+     - reference pin ``u_miss_unit.u_queue.order_mem[43][3]`` (after)
+   * - Reference, FF
+     - 284.6 ps, 22,966 registers and SRAMs
+     - 302.8 ps, 9,568 registers
+     - reference pin ``u_passthrough.stage1_q[213]`` (after)
+   * - Setup, func SS
+     - -377.3 ps, 54 endpoints
+     - -377.3 ps, 55 endpoints
+     - ``u_miss_unit.u_drain.pipe_fill_data[180]`` to ``u_pipe0/fill_data_q[180]``
+   * - Setup at input ports, func SS
+     - -3.8 ps
+     - -42.8 ps
+     - ``fill_id[1]`` to ``u_miss_unit.u_staging.staged_id[1]``
+   * - Setup at output ports, func SS
+     - -75.4 ps
+     - -36.4 ps
+     - ``u_pipe1/fill_data_q[236]`` to ``scan_out[7]``
+   * - Setup, shift SS
+     - +409.9 ps
+     - +370.9 ps
+     - ``rst_n`` to ``u_reset_sync.rst_sync_n`` (recovery)
+   * - Hold, func and shift, SS
+     - -81.9 ps, 84 endpoints
+     - -42.3 ps, 10 endpoints
+     - ``pt_in[147]`` to ``u_passthrough.stage1_q[147]``
+   * - Hold, func and shift, FF
+     - -59.7 ps, 465 endpoints
+     - -42.8 ps, 82 endpoints
+     - ``pt_in[147]`` to ``u_passthrough.stage1_q[147]``
+   * - ``scan_en`` settling, SS / FF
+     - 1,301.7 / 826.8 ps
+     - 1,340.7 / 846.4 ps
+     - ``u_passthrough.stage1_q[8]`` and ``u_passthrough.pt_out[250]``
+
+The port figures now agree with the top's sign-off on the same database: hold at ``pt_in[147]`` reads
+-42.5 ps (SS) and -42.8 ps (FF) there, setup from ``fill_id[1]`` -43.1 ps and the recovery of ``rst_n``
++370.7 ps. The worst setup path crosses into the partition and does not move. The gated clock figures
+(+12.6 ps at SS, +3.2 ps at FF) do not change either. At FF the chosen pin is sign-off's own. At SS it is
+another register, whose arrival in sign-off's session lies 0.02 ps from that of sign-off's pin. The flat
+run covers SS and FF only, and TT was not timed flat.

@@ -71,15 +71,14 @@ if {![info exists ::env(FLAT_CASE)]} {
     }
   }
 
-  puts [format "%-6s %-6s %-6s %10s %12s %8s" mode corner check WNS(ps) TNS(ps) failing]
+  puts [format "%-6s %-6s %-6s %10s %12s %8s  %s" mode corner check WNS(ps) TNS(ps) failing "worst path"]
   foreach row $figures {
-    puts [format "%-6s %-6s %-6s %10.1f %12.1f %8d" {*}$row]
+    puts [format "%-6s %-6s %-6s %10.1f %12.1f %8d  %s -> %s" {*}$row]
   }
-  puts "\nmean clock arrival at the registers, which sets the port budgets"
-  puts [format "%-6s %-6s %12s %12s %10s" mode corner all(ps) top(ps) shift(ps)]
+  puts "\nport reference: mean clock arrival at the top's registers, and at every register for comparison"
+  puts [format "%-6s %-6s %10s %14s %8s %10s" mode corner mean(ps) reference(ps) top all(ps)]
   foreach row $budgets {
-    lassign $row budget_mode budget_corner all top
-    puts [format "%-6s %-6s %12.1f %12.1f %10.1f" $budget_mode $budget_corner $all $top [expr {$all - $top}]]
+    puts [format "%-6s %-6s %10.1f %14.1f %8d %10.1f" {*}$row]
   }
   puts "\nacross the partition boundary and at the ports"
   puts [format "%-6s %-6s %-6s %-8s %-5s %10s" mode corner check where way slack(ps)]
@@ -157,7 +156,8 @@ foreach flavour {RVT LVT SLVT} {
     read_liberty $path
   }
 }
-foreach sram {fakeram7_128x64 fakeram7_64x28 fakeram7_64x256} {
+set srams {fakeram7_128x64 fakeram7_64x28 fakeram7_64x256}
+foreach sram $srams {
   read_liberty $lib_dir/$sram.lib
 }
 
@@ -193,12 +193,59 @@ foreach partition $partitions {
   read_parasitics [spef_of $pipe_spef] -path $partition
 }
 
+# PORT REFERENCE
+# The SDC counts port budgets from the register nearest the clock's mean arrival (at_mean_arrival),
+# which it measures only once the tree is declared built. The top's own sign-off sees each partition
+# and SRAM as a macro, so its mean covers the top's own registers, all of them and not only those on
+# port paths. Here the partitions' flops are real, so the register list behind that measure is
+# narrowed to the top's own while the SDC is read.
+proc top_register {pin} {
+  set name [get_full_name $pin]
+  foreach partition $::partitions {
+    if {[string match $partition/* $name]} {
+      return 0
+    }
+  }
+  return [expr {[get_property [$pin instance] ref_name] ni $::srams}]
+}
+
+rename ::sta::all_registers ::sta::all_registers_unnarrowed
+proc ::sta::all_registers {args} {
+  set found [::sta::all_registers_unnarrowed {*}$args]
+  if {[uplevel 1 namespace current] ne "::clock_arrival"} {
+    return $found
+  }
+  set own {}
+  foreach pin $found {
+    if {[::top_register $pin]} {
+      lappend own $pin
+    }
+  }
+  if {![llength $own]} {
+    error "port reference: none of the [llength $found] registers belongs to the top"
+  }
+  return $own
+}
+
 # CONSTRAINTS
-# The SDC counts port budgets from the clock's mean arrival, which it measures only once the tree is
-# declared built. Its files source each other from the repository root.
+# The SDC files source each other from the repository root.
 set ::clock_tree_built 1
-if {[catch {source $sdc} message]} {
+set sdc_failed [catch {source $sdc} message]
+rename ::sta::all_registers {}
+rename ::sta::all_registers_unnarrowed ::sta::all_registers
+if {$sdc_failed} {
   stop "$sdc: $message"
+}
+
+# Before the tree, or with no clock at the chosen registers, at_mean_arrival leaves out the reference
+# pin and every budget silently counts from the clock's edge.
+set reference_pins [array names ::clock_arrival::chosen clk,*]
+if {[llength $reference_pins] != 1} {
+  stop "port reference: at_mean_arrival chose [llength $reference_pins] reference pins for clk"
+}
+set reference_pin $::clock_arrival::chosen([lindex $reference_pins 0])
+if {![top_register $reference_pin]} {
+  stop "port reference: [get_full_name $reference_pin] is not a register of the top"
 }
 foreach clock [all_clocks] {
   set_propagated_clock $clock
@@ -247,32 +294,27 @@ if {$unannotated} {
 }
 
 # BUDGET REFERENCE
-# In a flat session the mean arrival includes the partitions' registers, while the top's own sign-off
-# counts its registers alone. Both means are shown, so that a shift of the port budgets can be seen.
+# The mean over every register, the partitions' included, is shown beside it for comparison.
 lassign [::clock_arrival::measure clk] clock_name sinks means
-set all_sum 0.0
-set top_sum 0.0
-set top_count 0
+set all_times {}
+set top_times {}
 dict for {pin times} $sinks {
-  set time [lindex [dict values $times] 0]
-  set all_sum [expr {$all_sum + $time}]
-  if {![string match u_pipe* [sta::get_full_name $pin]]} {
-    set top_sum [expr {$top_sum + $time}]
-    incr top_count
+  set time [expr {1e12 * [lindex [dict values $times] 0]}]
+  lappend all_times $time
+  if {[top_register $pin]} {
+    lappend top_times $time
   }
 }
-if {![dict size $sinks] || !$top_count} {
-  lappend problems "no propagated clock at the registers"
-} else {
-  set all_mean [expr {1e12 * $all_sum / [dict size $sinks]}]
-  set top_mean [expr {1e12 * $top_sum / $top_count}]
-  puts [format "budget reference: mean clock arrival %.1f ps over %d registers, %.1f ps over the top's %d" \
-          $all_mean [dict size $sinks] $top_mean $top_count]
-  puts $result [format "BUDGET %s %s %.1f %.1f" $mode $corner $all_mean $top_mean]
-  foreach name [array names ::clock_arrival::chosen] {
-    puts "budget reference pin: [lindex [split $name ,] 1]"
-  }
+if {![llength $top_times] || ![dict exists $sinks $reference_pin]} {
+  stop "port reference: no propagated clock at the top's registers"
 }
+set all_mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+set pin_time [expr {1e12 * [lindex [dict values [dict get $sinks $reference_pin]] 0]}]
+puts [format "port reference %s %s: mean clock arrival %.1f ps over the top's %d registers, pin %s at %.1f ps" \
+        $mode $corner $top_mean [llength $top_times] [get_full_name $reference_pin] $pin_time]
+puts [format "mean clock arrival over all %d registers, partitions included: %.1f ps" [llength $all_times] $all_mean]
+puts $result [format "BUDGET %s %s %.1f %.1f %d %.1f" $mode $corner $top_mean $pin_time [llength $top_times] $all_mean]
 
 # CLOCK ARRIVAL
 # The late arrival of the rising edge at each register and SRAM clock pin, by level.
@@ -326,8 +368,12 @@ foreach side $checks {
     lappend problems "no $label slack"
     continue
   }
-  puts $result "FIGURE $mode $corner $label $worst $tns $failing"
-  puts [format "%s %s %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $mode $corner $label $worst $tns $failing]
+  set end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  set start [get_full_name [[[$end path] start_path] pin]]
+  set finish [get_full_name [$end pin]]
+  puts $result [list FIGURE $mode $corner $label $worst $tns $failing $start $finish]
+  puts [format "%s %s %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints, worst %s -> %s" $mode $corner $label \
+          $worst $tns $failing $start $finish]
   if {$worst < 0} {
     set verdict FAIL
     lappend reasons [format "%s WNS %.1f ps" $label $worst]
