@@ -20,6 +20,8 @@ module tmu_tb;
   localparam logic [7:0] KIND_PROBE  = 8'h08;
   localparam logic [7:0] KIND_HOLD   = 8'h09;
   localparam logic [7:0] KIND_SLOW   = 8'h0A;
+  localparam logic [7:0] KIND_TIMED  = 8'h0B;
+  localparam logic [7:0] KIND_READY  = 8'h0C;
   localparam logic [7:0] KIND_END    = 8'hFF;
 
   // CLOCK
@@ -86,6 +88,9 @@ module tmu_tb;
   logic [31:0]  slot_log2h = {8{4'd3}};
   logic         hold_fills = 1'b0;
   int           hold_left = 0;
+  logic         force_ready = 1'b0;
+  int           ready_left = 0;
+  logic         l1_reset = 1'b0;      // the L1 is reset with the TMU
   logic [927:0] slow_first = '0;      // sixteen ranges of slow group addresses
   logic [255:0] slow_count = '0;
   logic [255:0] slow_latency = '0;
@@ -101,6 +106,8 @@ module tmu_tb;
     .slot_log2w       (slot_log2w),
     .slot_log2h       (slot_log2h),
     .hold_fills       (hold_fills),
+    .force_ready      (force_ready),
+    .l1_reset         (l1_reset),
     .slow_first       (slow_first),
     .slow_count       (slow_count),
     .slow_latency     (slow_latency),
@@ -171,6 +178,11 @@ module tmu_tb;
   longint      window_samples = 0;
   longint      latency_max = -1;
   bit          finished = 1'b0;
+  logic [57:0] origin_address = '0;
+  longint      origin_cycle = -1;
+  longint      timed_offset [logic [57:0]];
+  int          timed_word [logic [57:0]];
+  int unsigned timed_checks = 0;
 
   task automatic report(input string text);
     errors++;
@@ -184,8 +196,8 @@ module tmu_tb;
     if (finished)
       return;
     finished = 1'b1;
-    $display("case %s seed %0d stall %0d: %0d beats, %0d results checked, %0d resets, %0d count checks",
-             case_name, seed, stall_percent, beats_taken, results_checked, resets, count_checks);
+    $display("case %s seed %0d stall %0d: %0d beats, %0d results checked, %0d resets, %0d count checks, %0d timed requests",
+             case_name, seed, stall_percent, beats_taken, results_checked, resets, count_checks, timed_checks);
     $display("L1: %0d requests, %0d fills, %0d stale fills, %0d stray fills, at most %0d outstanding",
              l1_requests, l1_fills, l1_stale_fills, l1_stray_fills, l1_most_outstanding);
     if (window_seen) begin
@@ -276,7 +288,8 @@ module tmu_tb;
           result_word[open_beat] = i;
           open_beat = -1;
         end
-        KIND_RESET, KIND_COUNT, KIND_GAP, KIND_WAIT, KIND_WINDOW, KIND_PROBE, KIND_HOLD, KIND_SLOW: ;
+        KIND_RESET, KIND_COUNT, KIND_GAP, KIND_WAIT, KIND_WINDOW, KIND_PROBE, KIND_HOLD, KIND_SLOW, KIND_TIMED,
+        KIND_READY: ;
         default: begin
           $display("BENCH FAIL %s: word %0d has unknown kind %h", path, i, words[i][255:248]);
           return 1'b0;
@@ -345,17 +358,22 @@ module tmu_tb;
   endtask
 
   // rst_n changes between edges, since it is asynchronous at the port.
-  task automatic apply_reset(input int cycles);
+  task automatic apply_reset(input int cycles, input bit with_l1);
     rst_n = 1'b0;
+    l1_reset = with_l1;
     req_valid = 1'b0;
     expected_queue.delete();
     group_requests.delete();
+    timed_offset.delete();
+    timed_word.delete();
+    origin_cycle = -1;
     window_pending = 0;
     isolated_pending = 0;
     resets++;
     repeat (cycles)
       @(negedge clk);
     rst_n = 1'b1;
+    l1_reset = 1'b0;
     no_gap_once = 1'b1;
   endtask
 
@@ -390,6 +408,20 @@ module tmu_tb;
                        address, index, seen, wanted));
   endtask
 
+  // An origin word names the group whose next L1 request starts the count, and each later timed word a
+  // group whose next request must follow it by exactly aux[15:0] cycles.
+  task automatic expect_timed(input int index);
+    if (words[index][208]) begin
+      origin_address = words[index][57:0];
+      origin_cycle = -1;
+      timed_offset.delete();
+      timed_word.delete();
+    end else begin
+      timed_offset[words[index][57:0]] = longint'(words[index][207:192]);
+      timed_word[words[index][57:0]] = index;
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall=%d", stall_percent));
@@ -409,10 +441,12 @@ module tmu_tb;
     for (int i = 0; i < word_count; i++) begin
       case (words[i][255:248])
         KIND_BEAT:   send_beat(i);
-        KIND_RESET:  apply_reset(int'(words[i][207:192]));
+        KIND_RESET:  apply_reset(int'(words[i][207:192]), words[i][208]);
         KIND_COUNT:  check_count(i, 1'b0);
         KIND_PROBE:  check_count(i, 1'b1);
         KIND_HOLD:   hold_left = int'(words[i][207:192]);
+        KIND_READY:  ready_left = int'(words[i][207:192]);
+        KIND_TIMED:  expect_timed(i);
         KIND_SLOW:   add_slow(i);
         KIND_GAP:    repeat (int'(words[i][207:192])) @(negedge clk);
         KIND_WAIT:   wait_results();
@@ -436,6 +470,9 @@ module tmu_tb;
     if (hold_left > 0)
       hold_left--;
     hold_fills = hold_left > 0;
+    if (ready_left > 0)
+      ready_left--;
+    force_ready = ready_left > 0;
     pt_in = {32'(port_draw()), port_draw(), port_draw(), port_draw(), port_draw()};
     scan_in = 20'(port_draw());
     if (!rst_n)
@@ -534,6 +571,36 @@ module tmu_tb;
         group_requests[l1_req_data[57:0]]++;
       else
         group_requests[l1_req_data[57:0]] = 1;
+      if (timed_offset.exists(l1_req_data[57:0])) begin
+        timed_checks++;
+        if (origin_cycle < 0)
+          report($sformatf("group 0x%h (case word %0d): L1 request before the origin group 0x%h",
+                           l1_req_data[57:0], timed_word[l1_req_data[57:0]], origin_address));
+        else if (cycle - origin_cycle != timed_offset[l1_req_data[57:0]])
+          report($sformatf("group 0x%h (case word %0d): L1 request %0d cycles after the origin, expected %0d",
+                           l1_req_data[57:0], timed_word[l1_req_data[57:0]], cycle - origin_cycle,
+                           timed_offset[l1_req_data[57:0]]));
+        timed_offset.delete(l1_req_data[57:0]);
+        timed_word.delete(l1_req_data[57:0]);
+      end else if (origin_cycle < 0 && timed_offset.size() > 0 && l1_req_data[57:0] == origin_address) begin
+        origin_cycle = cycle;
+      end
+    end
+
+    // Timed requests that did not come
+    if (origin_cycle >= 0) begin
+      logic [57:0] late [$];
+      late.delete();
+      foreach (timed_offset[address])
+        if (cycle > origin_cycle + timed_offset[address])
+          late.push_back(address);
+      foreach (late[k]) begin
+        timed_checks++;
+        report($sformatf("group 0x%h (case word %0d): no L1 request %0d cycles after the origin", late[k],
+                         timed_word[late[k]], timed_offset[late[k]]));
+        timed_offset.delete(late[k]);
+        timed_word.delete(late[k]);
+      end
     end
 
     // Beats taken

@@ -8,6 +8,8 @@ module tmu_tb_l1 (
   input  logic [31:0]  slot_log2w,
   input  logic [31:0]  slot_log2h,
   input  logic         hold_fills,
+  input  logic         force_ready,      // l1_req_ready high, and no stray fill
+  input  logic         l1_reset,         // reset with the TMU: answers still owed are dropped
   input  logic [927:0] slow_first,
   input  logic [255:0] slow_count,
   input  logic [255:0] slow_latency,
@@ -25,6 +27,11 @@ module tmu_tb_l1 (
   // After a fill for an id that is not issued, l1_req_ready is held low for this many cycles, so the TMU
   // cannot issue that id again before the fill has been dropped.
   localparam int GUARD_CYCLES = 4;
+
+  // Fills for random ids are sent at these edges after each release of rst_n, around the first edge
+  // at which the fill port takes a fill again (the third).
+  localparam int EDGE_FIRST = 2;
+  localparam int EDGE_LAST  = 4;
 
   typedef struct {
     int unsigned serial;
@@ -53,6 +60,7 @@ module tmu_tb_l1 (
   int unsigned next_serial = 0;
   bit          showing = 1'b0;
   int unsigned showing_serial = 0;
+  int          released_edges = 0;
 
   initial begin
     errors = 0;
@@ -202,13 +210,22 @@ module tmu_tb_l1 (
       showing = 1'b0;
     end
 
-    // Requests made before a reset stay in flight, as from an L1 that was not reset with the TMU.
+    // Requests made before a reset stay in flight, as from an L1 that was not reset with the TMU,
+    // unless the case resets the L1 too.
     if (!rst_n) begin
+      if (l1_reset)
+        pending.delete();
       foreach (pending[i])
         pending[i].stale = 1'b1;
       outstanding = '0;
       issued = '0;
       repeat_due = 1'b0;
+    end
+
+    if (!rst_n) begin
+      released_edges = 0;
+    end else if (released_edges < EDGE_LAST) begin
+      released_edges++;
     end
   end
 
@@ -226,8 +243,14 @@ module tmu_tb_l1 (
     fill_data = draw_wide();
     sent = 1'b0;
 
-    // Stray fills, for an id never issued, one that has just been filled and one still waiting
-    if (!unused_id_sent && rst_n && (requests >= stray_after || cycle > 3000)) begin
+    // Stray fills around the end of each reset, for an id never issued, one that has just been filled
+    // and one still waiting
+    if (rst_n && released_edges >= EDGE_FIRST - 1 && released_edges < EDGE_LAST) begin
+      fill_valid = 1'b1;
+      stray_fills++;
+      guard = GUARD_CYCLES;
+      sent = 1'b1;
+    end else if (!unused_id_sent && rst_n && !force_ready && (requests >= stray_after || cycle > 3000)) begin
       stray = unused_id();
       if (stray >= 0) begin
         fill_valid = 1'b1;
@@ -237,7 +260,7 @@ module tmu_tb_l1 (
         guard = GUARD_CYCLES;
         sent = 1'b1;
       end
-    end else if (repeat_due) begin
+    end else if (repeat_due && !force_ready) begin
       fill_valid = 1'b1;
       fill_id = repeat_id;
       repeat_due = 1'b0;
@@ -245,7 +268,7 @@ module tmu_tb_l1 (
       stray_fills++;
       guard = GUARD_CYCLES;
       sent = 1'b1;
-    end else if (repeat_sent && !waiting_sent && rst_n && guard == 0 && l1_req_valid) begin
+    end else if (repeat_sent && !waiting_sent && rst_n && !force_ready && guard == 0 && l1_req_valid) begin
       // The id on the request port is allocated but not yet issued, and the request is held back meanwhile.
       fill_valid = 1'b1;
       fill_id = l1_req_data[63:58];
@@ -291,6 +314,8 @@ module tmu_tb_l1 (
       l1_req_ready = 1'b0;
       if (guard > 0)
         guard--;
+    end else if (force_ready) begin
+      l1_req_ready = 1'b1;
     end else begin
       l1_req_ready = int'(draw() % 100) >= stall_percent;
     end
