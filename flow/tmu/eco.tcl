@@ -17,14 +17,14 @@ set block [ord::get_db_block]
 set start [clock seconds]
 
 # NET SIGNATURES
-# A net is routed again only when one of its pins changed: a new or removed pin, a new master or a
-# moved instance.
+# A net is routed again only when one of its pins changed: a new or removed pin, or a pin whose shape
+# moved. A change of threshold voltage keeps the shapes, so it keeps the wires too.
 proc net_signature {net} {
   set pins {}
   foreach term [$net getITerms] {
-    set inst [$term getInst]
-    lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] \
-      {*}[$inst getLocation] [$inst getOrient]]
+    set box [$term getBBox]
+    lappend pins [list [[$term getInst] getName] [[$term getMTerm] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
