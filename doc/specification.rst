@@ -55,6 +55,10 @@ each request beat, in request order.
 Pipeline and latency
 --------------------
 
+Cycle 1 is the cycle in which a beat is taken at the request port. A register named in a row is loaded at the
+end of that row's cycle, and a port signal is given in the cycle in which it is high. The partition rows are
+those of a sample that reaches an empty lookup.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 10 80
@@ -67,19 +71,20 @@ Pipeline and latency
      - Request register at the port
    * - 2
      - top
-     - Op decode, descriptor read, per-pipe packet
+     - Op decode, descriptor read, per-pipe packet register
    * - 3
      - top
      - Distribution register next to each partition
    * - 4
      - pipe
-     - Input register, and the input FIFO, bypassed when empty
+     - Input register
    * - 5
      - pipe
-     - Address generation: quad origin, wrap or clamp, low-resolution pair, groups, sets and tags
+     - Address generation (quad origin, wrap or clamp, low-resolution pair, groups, sets and tags), written into
+       the sample queue and the lookup register
    * - 6
      - pipe
-     - Lookup register, whose sets address the four tag banks
+     - Tag read of the four banks at the head's sets
    * - 7
      - pipe
      - Tag compare, hit and replay decision, data read of the four banks at the hit ways
@@ -101,13 +106,44 @@ Pipeline and latency
    * - 15
      - pipe
      - Output register
-   * - 16, 17
+   * - 16
      - top
-     - Result register and FIFO, beat assembly and port register
+     - Result landing register
+   * - 17
+     - top
+     - Result FIFO head, beat assembly and port register
 
-A hit therefore returns 17 cycles after its request beat is taken, against the limit of 18. The plan had 16: the
-extra cycle is the lookup register ahead of the tag read, which keeps address generation out of the lookup
-loop. Every partition port is registered on both sides of the boundary.
+A beat whose samples all hit is therefore on ``res_valid`` in cycle 18, 17 cycles after it was taken, against
+the limit of 18. The plan had 16. The extra cycle is the lookup register between address generation and the
+tag read, which keeps address generation out of the lookup loop. Every partition port is registered on both
+sides of the boundary.
+
+A head that misses sends its first missing group from the registered missing flags. With the miss unit idle,
+the request is on the L1 port 16 cycles after the beat. Cycles 8 and 13 below are x and X of the timelines in
+Cache protocol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Cycle
+     - Level
+     - Miss of the head
+   * - 7
+     - pipe
+     - Tag compare misses, missing flags register
+   * - 8
+     - pipe
+     - First missing group selected, miss register
+   * - 9
+     - top
+     - ``miss_valid`` and ``miss_key`` at the partition port, miss unit input register
+   * - 13
+     - top
+     - Q2 allocates a queue entry
+   * - 17
+     - top
+     - ``l1_req_valid`` at the port
 
 The lookup's hit and replay decision closes in one cycle. The tag banks' read data is compared on both ways of
 each bank, and the hit, an AND over the four banks, goes to flip-flops only: the lookup register's select, the
