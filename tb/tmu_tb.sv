@@ -22,6 +22,8 @@ module tmu_tb;
   localparam logic [7:0] KIND_SLOW   = 8'h0A;
   localparam logic [7:0] KIND_TIMED  = 8'h0B;
   localparam logic [7:0] KIND_READY  = 8'h0C;
+  localparam logic [7:0] KIND_DEPTH  = 8'h0D;
+  localparam logic [7:0] KIND_STRAY  = 8'h0E;
   localparam logic [7:0] KIND_END    = 8'hFF;
 
   // CLOCK
@@ -81,6 +83,7 @@ module tmu_tb;
   int unsigned l1_fills;
   int unsigned l1_stale_fills;
   int unsigned l1_stray_fills;
+  int unsigned l1_stray_given;
   int unsigned l1_most_outstanding;
 
   logic [463:0] slot_base = '0;
@@ -91,6 +94,8 @@ module tmu_tb;
   logic         force_ready = 1'b0;
   int           ready_left = 0;
   logic         l1_reset = 1'b0;      // the L1 is reset with the TMU
+  int unsigned  stray_asked = 0;
+  logic [5:0]   stray_id = '0;
   logic [927:0] slow_first = '0;      // sixteen ranges of slow group addresses
   logic [255:0] slow_count = '0;
   logic [255:0] slow_latency = '0;
@@ -108,6 +113,8 @@ module tmu_tb;
     .hold_fills       (hold_fills),
     .force_ready      (force_ready),
     .l1_reset         (l1_reset),
+    .stray_asked      (stray_asked),
+    .stray_id         (stray_id),
     .slow_first       (slow_first),
     .slow_count       (slow_count),
     .slow_latency     (slow_latency),
@@ -119,6 +126,7 @@ module tmu_tb;
     .fills            (l1_fills),
     .stale_fills      (l1_stale_fills),
     .stray_fills      (l1_stray_fills),
+    .stray_given      (l1_stray_given),
     .most_outstanding (l1_most_outstanding)
   );
 
@@ -183,6 +191,9 @@ module tmu_tb;
   longint      timed_offset [logic [57:0]];
   int          timed_word [logic [57:0]];
   int unsigned timed_checks = 0;
+  logic [63:0] ids_outstanding = '0;
+  int unsigned depth_peak = 0;
+  int unsigned depth_checks = 0;
 
   task automatic report(input string text);
     errors++;
@@ -196,10 +207,15 @@ module tmu_tb;
     if (finished)
       return;
     finished = 1'b1;
-    $display("case %s seed %0d stall %0d: %0d beats, %0d results checked, %0d resets, %0d count checks, %0d timed requests",
-             case_name, seed, stall_percent, beats_taken, results_checked, resets, count_checks, timed_checks);
+    $display("case %s seed %0d stall %0d: %0d beats, %0d results checked, %0d resets, %0d count checks, %0d timed requests, %0d depth checks",
+             case_name, seed, stall_percent, beats_taken, results_checked, resets, count_checks, timed_checks,
+             depth_checks);
     $display("L1: %0d requests, %0d fills, %0d stale fills, %0d stray fills, at most %0d outstanding",
              l1_requests, l1_fills, l1_stale_fills, l1_stray_fills, l1_most_outstanding);
+    if (l1_stray_given != stray_asked) begin
+      errors++;
+      $display("BENCH FAIL the stray fill aimed at id %0d was never sent", stray_id);
+    end
     if (window_seen) begin
       if (window_samples == 0) begin
         errors++;
@@ -289,7 +305,7 @@ module tmu_tb;
           open_beat = -1;
         end
         KIND_RESET, KIND_COUNT, KIND_GAP, KIND_WAIT, KIND_WINDOW, KIND_PROBE, KIND_HOLD, KIND_SLOW, KIND_TIMED,
-        KIND_READY: ;
+        KIND_READY, KIND_DEPTH, KIND_STRAY: ;
         default: begin
           $display("BENCH FAIL %s: word %0d has unknown kind %h", path, i, words[i][255:248]);
           return 1'b0;
@@ -367,6 +383,8 @@ module tmu_tb;
     timed_offset.delete();
     timed_word.delete();
     origin_cycle = -1;
+    ids_outstanding = '0;
+    depth_peak = 0;
     window_pending = 0;
     isolated_pending = 0;
     resets++;
@@ -422,6 +440,18 @@ module tmu_tb;
     end
   endtask
 
+  // The peak restarts at each check, so every check judges its own stretch of the case.
+  task automatic check_depth(input int index);
+    int unsigned wanted;
+    wanted = int'(words[index][207:192]);
+    wait_results();
+    depth_checks++;
+    if (depth_peak < wanted)
+      report($sformatf("case word %0d: at most %0d L1 requests outstanding at once, expected %0d", index, depth_peak,
+                       wanted));
+    depth_peak = $countones(ids_outstanding);
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall=%d", stall_percent));
@@ -448,6 +478,11 @@ module tmu_tb;
         KIND_READY:  ready_left = int'(words[i][207:192]);
         KIND_TIMED:  expect_timed(i);
         KIND_SLOW:   add_slow(i);
+        KIND_DEPTH:  check_depth(i);
+        KIND_STRAY: begin
+          stray_id = words[i][197:192];
+          stray_asked++;
+        end
         KIND_GAP:    repeat (int'(words[i][207:192])) @(negedge clk);
         KIND_WAIT:   wait_results();
         KIND_WINDOW: begin
@@ -585,6 +620,17 @@ module tmu_tb;
       end else if (origin_cycle < 0 && timed_offset.size() > 0 && l1_req_data[57:0] == origin_address) begin
         origin_cycle = cycle;
       end
+    end
+
+    // Requests outstanding at the L1
+    // A fill only ends a request whose id is outstanding, so dropped fills leave the count alone.
+    if (!in_reset) begin
+      if (fill_valid)
+        ids_outstanding[fill_id] = 1'b0;
+      if (l1_req_valid && l1_req_ready)
+        ids_outstanding[l1_req_data[63:58]] = 1'b1;
+      if ($countones(ids_outstanding) > depth_peak)
+        depth_peak = $countones(ids_outstanding);
     end
 
     // Timed requests that did not come

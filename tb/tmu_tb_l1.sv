@@ -8,8 +8,10 @@ module tmu_tb_l1 (
   input  logic [31:0]  slot_log2w,
   input  logic [31:0]  slot_log2h,
   input  logic         hold_fills,
-  input  logic         force_ready,      // l1_req_ready high, and no stray fill
+  input  logic         force_ready,      // l1_req_ready high, and no stray fill unless aimed
   input  logic         l1_reset,         // reset with the TMU: answers still owed are dropped
+  input  int unsigned  stray_asked,      // aimed stray fills asked for so far
+  input  logic [5:0]   stray_id,
   input  logic [927:0] slow_first,
   input  logic [255:0] slow_count,
   input  logic [255:0] slow_latency,
@@ -21,6 +23,7 @@ module tmu_tb_l1 (
   output int unsigned  fills,
   output int unsigned  stale_fills,
   output int unsigned  stray_fills,
+  output int unsigned  stray_given,      // aimed stray fills sent so far
   output int unsigned  most_outstanding
 );
 
@@ -68,6 +71,7 @@ module tmu_tb_l1 (
     fills = 0;
     stale_fills = 0;
     stray_fills = 0;
+    stray_given = 0;
     most_outstanding = 0;
     l1_req_ready = 1'b0;
     fill_valid = 1'b0;
@@ -247,6 +251,15 @@ module tmu_tb_l1 (
     // and one still waiting
     if (rst_n && released_edges >= EDGE_FIRST - 1 && released_edges < EDGE_LAST) begin
       fill_valid = 1'b1;
+      stray_fills++;
+      guard = GUARD_CYCLES;
+      sent = 1'b1;
+    end else if (stray_given != stray_asked && rst_n && l1_req_valid && l1_req_data[63:58] == stray_id) begin
+      // The case aims this fill at a request that still waits on the port, so the TMU must drop it. It is
+      // sent inside a ready window too.
+      fill_valid = 1'b1;
+      fill_id = stray_id;
+      stray_given = stray_asked;
       stray_fills++;
       guard = GUARD_CYCLES;
       sent = 1'b1;
