@@ -7,6 +7,7 @@ export FLOW_HOME
 
 include flow/pipe.mk
 include flow/top.mk
+include flow/handoff.mk
 
 .PHONY: bump-sources help model cases bench bench-standalone mutants coverage early ci signoff signoff-pipe signoff-top \
   feeds reset-sim scan-sim flat-sta layout-report
@@ -18,6 +19,7 @@ help:
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make pipe-place  tmu_pipe through placement; make top-place for tmu"
 	@echo "make signoff     every level to GDS, then signoff and the project's own checks at each"
+	@echo "make handoff     views of both levels for chip integration, from their final databases"
 
 # PROTOCOL MODELS
 model:

@@ -224,8 +224,9 @@ the group too late to receive that fill, or after the group was evicted or its s
 Pass-through bus
 ----------------
 
-``pt_out`` equals ``pt_in`` of exactly two cycles earlier, in every mode and during reset. The two register
-stages have no reset and are never clock gated.
+``pt_out`` equals ``pt_in`` of exactly two cycles earlier while ``scan_en`` is low, during reset too. The two
+register stages have no reset and are never clock gated. They are scan flip-flops, so while ``scan_en`` is
+high they shift chain data and ``pt_out`` carries it.
 
 Reset
 -----

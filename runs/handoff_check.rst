@@ -1,0 +1,121 @@
+Hand-off views against sign-off (toproute7 eco4)
+================================================
+
+``make handoff`` wrote the views of both levels from the partition's final database (route3, after its ECO)
+and the top's routed ECO (toproute7 eco4) into a scratch folder. ``make handoff-check`` then loaded the
+top's hand-off netlist, SPEF and func SDC once in OpenSTA, with the kit's SS and FF cell Liberty, the
+staging SRAM's typical view and the partition's slow and fast views, and compared the worst slack with the
+last full sign-off of the same database. Setup is at SS, hold at SS and FF.
+
+Tool lines::
+
+   same files as sign-off: top database
+   other files than sign-off: partition slow view, partition fast view
+   Found 369 unannotated drivers.
+   every loaded driver has parasitics
+   item                   hand-off(ps) sign-off(ps)   diff(ps)  verdict
+   setup/func/SS                -194.1       -194.1       -0.0  agrees
+   output_setup/func/SS          -12.9        -12.1       -0.7  agrees
+   hold/func/SS                  -43.0        -42.5       -0.5  agrees
+   output_hold/func/SS            61.6         61.1        0.5  agrees
+   hold/func/FF                  -42.2        -42.8        0.6  agrees
+   output_hold/func/FF            30.6         31.2       -0.6  agrees
+   handoff check: PASS, every item within 1.0 ps of sign-off
+
+What agreed
+-----------
+
+Every worst path ends where sign-off's does: the fill drain's read path for setup (``arrival_read_q[0]`` to
+``read_id[4]``), ``scan_out[15]`` for output setup, ``pt_in[147]`` into the first pass-through stage for
+hold at both corners, and ``res_data[110]`` (SS) and ``res_data[26]`` (FF) for output hold. Register to
+register setup is the same to 0.1 ps. The hand-off SPEF is the same file as sign-off's SS extraction except
+for its date line, because both take the database's cut resistances and the kit's one rule set. The mean
+clock arrival at the top's registers, taken with the SDC's driver on ``clk``, is 520.3, 381.2 and 302.8 ps
+at SS, TT and FF, the figures of sign-off.
+
+What differed and why
+---------------------
+
+The port items differ by 0.5 to 0.7 ps. The SDC counts every port budget from the register nearest the mean
+clock arrival. Sign-off picks it at each corner in a session of its own, while a hand-off SDC can name only
+one, which the check then uses at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reference register
+     - SS (ps)
+     - FF (ps)
+   * - Mean of the clock pins
+     - 520.2
+     - 302.8
+   * - Hand-off, ``u_passthrough.pt_out[197]``
+     - 519.7
+     - 303.5
+   * - Sign-off SS, ``g_result[1].u_result_fifo.level_q[10]``
+     - 520.3
+     - 307.4
+   * - Sign-off FF, ``u_passthrough.stage1_q[213]``
+     - 519.1
+     - 302.8
+
+The first hand-off SDC was written at the slow corner alone and named sign-off's SS register, which arrives
+4.6 ps after the mean at FF. The FF port items then missed sign-off by 4.3 ps. The SDC session now loads both
+corners, and the helper picks the register nearest the mean at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (ps)
+     - Sign-off
+     - Reference picked at SS
+     - Reference picked at SS and FF
+   * - ``setup/func/SS``
+     - -194.1
+     - -194.1
+     - -194.1
+   * - ``output_setup/func/SS``
+     - -12.1
+     - -12.1
+     - -12.9
+   * - ``hold/func/SS``
+     - -42.5
+     - -42.5
+     - -43.0
+   * - ``output_hold/func/SS``
+     - 61.1
+     - 61.1
+     - 61.6
+   * - ``hold/func/FF``
+     - -42.8
+     - -38.5
+     - -42.2
+   * - ``output_hold/func/FF``
+     - 31.2
+     - 26.8
+     - 30.6
+
+The partition's views had been written again after the top's sign-off, with the slow view's input
+constraints taken at a 60 ps input transition and a 60 ps limit on every data input, so the hand-off's
+partition views are not the files sign-off read. A second check with the views that sign-off read (written
+again from the same database, identical by SHA-256) gave the same six figures, because none of the worst
+paths passes through a partition.
+
+Like the top's sign-off, the check sees the partitions through their Liberty views, whose input constraints
+are single values at one input transition. Paths inside a partition and the cost of a slow edge at its
+inputs are seen only by flat timing, which gives -377.3 ps of setup into ``u_pipe0`` for the same database
+against -194.1 ps here. Sign-off also reads the database and a copy of the sequential Liberty without the
+clock gate's ``when`` condition, and the check reads the Verilog netlist and the kit's files. With
+``scan_en`` held at 0 the condition reduces to the enable, so it changes no figure in func mode.
+
+The check's 369 unannotated drivers have no load, and sign-off counts loaded nets only.
+
+Not checked
+-----------
+
+- TT, shift mode and the partition's own hand-off against its sign-off (route3).
+- The top's timing models themselves: no chip-level session has timed a path through them.
+- The check was seen to fail once on a bad input, a copy of sign-off's report with its setup figure
+  changed to -204.1 ps (``FAIL, 1 of 6 items differ``). The manifest failed once on a level folder with
+  its typical Liberty removed and a stray file added.
+- The figures rest on the SRAMs' typical-only views and are estimates.
