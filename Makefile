@@ -69,8 +69,11 @@ bump-sources: top-floorplan
 	  openroad -exit -no_splash -threads 1 scripts/bump_sources.tcl
 
 # THE PROJECT'S OWN CHECKS
+# The RTL, the final partition alone and the final top with four partitions, each from an unknown
+# power-up state and from random ones.
 reset-sim:
-	python3 scripts/reset_sim.py rtl
+	python3 scripts/reset_sim.py all --pipe-netlist $(PIPE_ECO_RESULTS)/6_final.v \
+	  --top-netlist $(TOP_FINAL_RESULTS)/6_final.v
 
 # The top's final database is the routed ECO's (TOP_VARIANT = eco) or, with TOP_VARIANT = base, the
 # routed database itself. The sign-off run, the flat timing and the reports below read the same one.

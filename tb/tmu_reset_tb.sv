@@ -96,7 +96,8 @@ module tmu_reset_tb;
 
   task automatic report(string message);
     failures++;
-    $display("RESET FAIL cycle %0d (%0d after rst_n fell): %s", cycle, cycle - assert_cycle, message);
+    $display("RESET FAIL cycle %0d (%0d after rst_n fell) at %0.0f ps: %s", cycle, cycle - assert_cycle,
+             $realtime * 1000.0, message);
     if (failures == 10) begin
       $display("RESET FAIL stopped at the tenth failure");
       $fatal(1);
@@ -129,6 +130,36 @@ module tmu_reset_tb;
     end
     if (top_checking && l1_req_valid === 1'b1 && $isunknown(l1_req_data)) begin
       report($sformatf("l1_req_data is %h while l1_req_valid is high", l1_req_data));
+    end
+  end
+
+  // SETTLE POINT
+  // At gate level the script proves some flops' next state constant while reset is held, where the
+  // cell models stay unknown. Their proven values are deposited at the settle point, after the
+  // reset condition has been checked in that cycle and the one before, and checked again before
+  // reset ends.
+`ifdef RESET_DEPOSIT
+`include "reset_deposit.svh"
+`else
+  task automatic reset_hold_check();
+  endtask
+
+  task automatic reset_deposit();
+  endtask
+
+  task automatic reset_deposit_check();
+  endtask
+`endif
+
+  // PARTITION STIMULUS
+  // The RTL run records the inputs of u_pipe0 at every falling edge, for the partition's own run.
+  int record_file = 0;
+
+  always @(negedge clk) begin
+    if (record_file != 0) begin
+      $fwrite(record_file, "%b\n", {pipe_checking, dut.u_pipe0.rst_n, dut.u_pipe0.req_valid, dut.u_pipe0.req_data,
+                                   dut.u_pipe0.miss_credit, dut.u_pipe0.fill_valid, dut.u_pipe0.fill_key,
+                                   dut.u_pipe0.fill_data, dut.u_pipe0.cfg_valid, dut.u_pipe0.cfg_slot});
     end
   end
 
@@ -220,9 +251,17 @@ module tmu_reset_tb;
   initial begin
     logic [191:0] beat;
     logic [31:0]  coordinates;                      // fixed sequence, the same in every simulator and seed
+    string        record_name;
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     tracing = $test$plusargs("trace");
+    if ($value$plusargs("record=%s", record_name)) begin
+      record_file = $fopen(record_name, "w");
+    end
+    if (reset_cycles < PIPE_RESET_EDGES + 3) begin
+      $display("RESET FAIL reset_cycles must be at least %0d", PIPE_RESET_EDGES + 3);
+      $fatal(1);
+    end
 
     repeat (3) @(posedge clk);
     #0.3 rst_n = 1'b0;
@@ -231,7 +270,17 @@ module tmu_reset_tb;
     #0.01 top_checking = 1'b1;
     repeat (PIPE_RESET_EDGES) @(posedge clk);
     pipe_checking = 1'b1;
-    repeat (reset_cycles - PIPE_RESET_EDGES) @(posedge clk);
+    @(negedge clk) reset_hold_check();
+    @(posedge clk);
+    @(negedge clk) reset_hold_check();
+    $display("reset settle at %0.0f ps", $realtime * 1000.0);
+    reset_deposit();
+    if ($test$plusargs("settle_only")) begin
+      $finish;
+    end
+    repeat (reset_cycles - PIPE_RESET_EDGES - 2) @(posedge clk);
+    @(negedge clk) reset_deposit_check();
+    @(posedge clk);
     #0.3 rst_n = 1'b1;
     repeat (2) @(posedge clk);
     #0.1 in_reset = 1'b0;
@@ -265,6 +314,9 @@ module tmu_reset_tb;
     if (failures != 0) begin
       $display("RESET FAIL %0d failed checks", failures);
       $fatal(1);
+    end
+    if (record_file != 0) begin
+      $fclose(record_file);
     end
     $display("RESET PASS %0d cycles checked", cycle - assert_cycle);
     $finish;
