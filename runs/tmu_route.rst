@@ -512,3 +512,85 @@ The port figures now agree with the top's sign-off on the same database: hold at
 (+12.6 ps at SS, +3.2 ps at FF) do not change either. At FF the chosen pin is sign-off's own. At SS it is
 another register, whose arrival in sign-off's session lies 0.02 ps from that of sign-off's pin. The flat
 run covers SS and FF only, and TT was not timed flat.
+
+Reworked flow (toproute8)
+-------------------------
+
+The routed ECO of toproute7 repaired on the base routes and then routed every net again, the clock nets
+too, after a power mesh that came in after routing. Most of its repair did not survive, and the full
+reroute broke the port-register skew that the base had met. We reworked the flow so that each repair is
+made on the parasitics that the next stage keeps:
+
+- The final grid is built at the floorplan. ``mesh.tcl`` adds the half-pitch M7 to M9 straps once the pins
+  are placed (132 straps, 7,663 via arrays, exactly the mesh of toproute7 eco4), so placement and routing
+  see it and no metal comes in after routing.
+- ``tmu_budgets.sdc`` sets sign-off's 320 ps and 92.16 fF, and every ``repair_design`` works to them less
+  15% (``SLEW_MARGIN``, ``CAP_MARGIN``), after the tree and again on global-route parasitics
+  (``SKIP_INCREMENTAL_REPAIR = 0``).
+- The partition's slow view takes its input constraints at a 60 ps input transition, and every view limits
+  each data input to 60 ps. Against the ideal input of before, the setup values rose by 10.4 to 21.7 ps.
+- The tree stage no longer feeds the input port leaves one level up, which had put port registers up to
+  48 ps ahead of the mean. It balances the port registers and puts buffers in front of each partition clock
+  pin instead (``cts_post.tcl``), and ``clock_report.tcl`` reports each port group.
+- M6 keeps its full global-route capacity (``grt_layers.tcl``).
+- The ECO (``eco.tcl``) repairs on the routed parasitics and routes again only the nets whose pins changed.
+
+``make top-grt`` ran the flow from synthesis on the new views, with 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - Synthesis and floorplan
+     - 4 min
+     - die 275.076 x 229.230 um, the mesh as above
+   * - Placement and scan stitching
+     - 15 min
+     - global placement at a target density of 0.68, which the placer chose over the 0.60 asked for
+   * - Clock tree and repair
+     - 9 min
+     - 25 buffers for slew, 3,153 hold buffers at 1,365 endpoints, 81 setup endpoints
+   * - Global route and repair
+     - 22 min
+     - no overflow after 11 extra rounds, 592,733 um; 51 slew buffers, setup -43.6 to +20.1 ps (flow view,
+       ``scan_en`` free), 189 hold endpoints
+
+The tree as built already held every port group within 17 ps of the register mean at the slow corner, so
+the balancing moved no leaf. The partitions' clock pins were 52.3 to 66.0 ps early, and two buffers each
+brought them within 10.5 ps (``4_clock_balance.rpt``)::
+
+    slow: top flops 9568, arrival min 495.9 mean 551.7 max 580.5 ps
+      l1 port registers 331, from the flops' mean: min -11.1 mean -8.3 max +3.6 ps
+      pass_through port registers 576, from the flops' mean: min -13.1 mean -3.9 max +7.9 ps
+      shader port registers 369, from the flops' mean: min -13.0 mean -0.1 max +16.8 ps
+      u_pipe0/clk 272.8 ps + insertion 268.4 ps = 541.2 ps, -10.5 ps from the flops' mean
+      u_pipe3/clk 293.3 ps + insertion 268.4 ps = 561.7 ps, +9.9 ps from the flops' mean
+    fast: top flops 9568, arrival min 284.0 mean 317.9 max 331.6 ps
+      pass_through port registers 576, from the flops' mean: min -5.9 mean +1.0 max +13.7 ps
+      u_pipe1/clk 168.3 ps + insertion 161.7 ps = 330.0 ps, +12.1 ps from the flops' mean
+
+The same balancing on the toproute7 tree, as a trial, moved 50 leaves and took the port registers from
+-48.3 to +30.7 ps down to -21.4 to +16.7 ps (slow).
+
+The global route's own report still lists 50 slew violations. The worst three are behind hold buffers that
+the repair put in after its slew pass: at ``fill_data[32]`` three BUFx2 hold buffers sit at the port and
+the last of them drives the 41.5 fF wire to the port buffer ``input189`` at 347 ps (478 ps at its input),
+which costs 74.2 ps at that port. ``u_pipe1/fill_data[174]`` reads 183.7 ps against its 60 ps. The ECO now
+repairs slew and capacitance again after its hold pass. The worst path between registers is +12.7 ps, in
+the fill drain's read path.
+
+The first detailed route was killed by the kernel 67 minutes in (pass 1 at 30%), when it held 26 GB beside a
+19 GB trial ECO and a CI run, and was started again alone.
+
+A trial of the ECO on the toproute7 base database, with the old views, repaired 68 slew misses (440
+buffers), 148 hold endpoints (190 buffers) and again 68 slew misses behind them, and changed 1,210 nets
+with 630 new cells and 122 resized. Sixteen of those nets were clock leaves, because the repair had sized
+up flops. The ECO now marks registers and clock cells as not to be touched during its repair. The trial's
+incremental global route took at most about 10 minutes, and its detailed route spent about 25 minutes in
+pin access on 3 threads; it was stopped in its first pass to free memory, so it gave no routed figures. An
+earlier trial with the new views changed 2,579 nets (1,700 new cells, most of them for the 60 ps limit at
+the partition inputs on the old placement), and its incremental global route had not ended after 50
+minutes on one thread. The incremental route is therefore only for an ECO of about a thousand nets or
+fewer, which is why the limits now act from placement on.

@@ -43,9 +43,24 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# CLOCK NETS KEPT
+# A resized flop moves its clock pin, and its leaf net would then be routed again, so the repair may
+# buffer around registers and clock cells but not resize them.
+set kept {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {[regexp {^(SDF|DFF|ASYNC_DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]
+      || ($output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK")} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+utl::info FLW 977 "ECO: [llength $kept] registers and clock cells kept as they are"
+
 # REPAIR
-# Slew and capacitance first, then hold with scan_en free, as in the tree stage. Setup is repaired
-# with scan_en held at 0, because sign-off holds it constant in both modes.
+# Slew and capacitance first, then hold with scan_en free, as in the tree stage, then slew and
+# capacitance again. Setup is repaired with scan_en held at 0, because sign-off holds it constant in
+# both modes.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -75,9 +90,18 @@ foreach pin [all_registers -data_pins] {
 }
 utl::info FLW 972 "ECO: $mended buffers in front of hold endpoints that repair_timing left"
 
+# Hold buffers go in at the driver's end of a net, so a small one can be left driving the whole wire
+# (hold18285 drove 41.5 fF at 347 ps on the toproute8 global route). Slew and capacitance are repaired
+# once more behind them.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -verbose
 unset_case_analysis [get_ports scan_en]
+
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
 
 # LEGALISATION
 # Cells that the repair left alone are locked, so that only new and resized cells move.
