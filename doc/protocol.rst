@@ -409,7 +409,8 @@ Request and fill, shortest path after an allocation in cycle X:
 A miss that reaches Q2 no later than X+7 therefore always merges into the entry allocated in X, whatever the L1
 latency. From a head's first compare that misses to the compare that hits takes at least 18 cycles with the
 partition's registered sends (one miss, the L1 answering in the transfer cycle), and the sample behind it is read one
-cycle later than after a first-compare hit.
+cycle later than after a first-compare hit. The 18 cycles hold for a miss that allocates its own entry; a miss that
+merges into an entry already in flight waits only for the rest of that entry's request, and can hit sooner.
 
 Busy
 ~~~~

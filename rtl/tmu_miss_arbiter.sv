@@ -31,8 +31,9 @@ module tmu_miss_arbiter
   localparam int FIFO_PTR_W = $clog2(FIFO_DEPTH);
 
   // A stale miss reaches the input register no later than three cycles after its fill was on the
-  // partition ports, and a fresh one no earlier than six. Four cycles drop every stale miss, and a
-  // longer window could drop a fresh miss of a head that then never completes.
+  // partition ports, and a fresh one for the same key no earlier than nine (Cache protocol, stale
+  // misses). Four cycles drop every stale miss, and a window reaching the ninth cycle could drop a
+  // fresh miss of a head that then never completes.
   localparam int WINDOW     = 4;
 
   // INPUT REGISTERS

@@ -271,6 +271,27 @@ with each corner's SPEF. Hold is at the fast corner.
      - n/a
      - n/a
      - ``tmu_route.rst``
+   * - toproute8
+     - tmu
+     - global route of the reworked flow; detailed route killed by the kernel for memory, then stopped
+       when the machine shut down
+     - -74.2 (flow view, input ``fill_data[32]``); +12.7 between registers
+     - not measured
+     - 189 endpoints repaired at global route
+     - 0
+     - 18,630 after pass 0, unfinished
+     - 3,153 hold buffers at the tree, 51 slew buffers at global route, 50 slew misses left
+     - ``tmu_route.rst``
+   * - toproute7 trial ECOs
+     - tmu
+     - incremental ECO on the toproute7 routed database, stopped in global and in detailed routing
+     - not measured
+     - not measured
+     - not measured
+     - not finished (first trial, 50 min on one thread)
+     - not run
+     - 1,700 cells and 2,579 nets (new views); 630 added, 122 resized, 1,210 nets (old views)
+     - ``tmu_route.rst``
 
 The row top8 was made by ``make top-place`` from the committed files after the result credits went from 18 to
 19 (the review's finding C1). The partition's stages were found unchanged by content and not rerun.
