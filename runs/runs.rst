@@ -271,6 +271,17 @@ with each corner's SPEF. Hold is at the fast corner.
      - n/a
      - n/a
      - ``tmu_route.rst``
+   * - route3 rebuild
+     - tmu_pipe
+     - route3 rebuilt from an empty build folder (``make pipe-views``, 107 min on 8 threads), full sign-off
+       (``make signoff-pipe``, 15 min): SIGNOFF PASS, 29 checks
+     - +25.9 (func)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 29,783 synthesised; 4,264.8 um2; 54.2 mW workload power (55.1 in route3)
+     - ``excerpts/tmu_pipe/route3_rebuild_signoff.txt``
    * - toproute8
      - tmu
      - global route of the reworked flow; detailed route killed by the kernel for memory, then stopped

@@ -38,10 +38,10 @@ committed RTL, and top-level figures from the runs named.
 | Bench runs at both levels | all pass | 15 of 15 items, both levels | `make bench` |
 | Line and branch coverage, `tmu` | 90% | 99.3% and 97.9% | signoff coverage |
 | Line and branch coverage, `tmu_pipe` | 90% | 99.5% and 97.6% | route3 sign-off |
-| Mutants caught, all and control, `tmu` | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | signoff mutants |
-| Mutants caught, all and control, `tmu_pipe` | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | route3 sign-off |
+| Mutants caught, all and control, `tmu` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run signoff/tmu.toml --only lock,design,bench,mutants` |
+| Mutants caught, all and control, `tmu_pipe` | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run signoff/tmu_pipe.toml --only lock,design,bench,mutants` |
 | Protocol models, no lost miss, no duplicate key, order, no deadlock | no error | no error, 7.0 M and 1.2 M states | `make model` |
-| `tmu_pipe` full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (route3); 28 checks, same figures, in the rebuild of toproute7 | route3, toproute7 |
+| `tmu_pipe` full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (route3); 29 checks, the same slack, area and wire figures, rebuilt from an empty build folder in 107 minutes, with 54.2 mW of workload power | route3, route3 rebuild (`runs/excerpts/tmu_pipe/route3_rebuild_signoff.txt`) |
 | `tmu_pipe` setup, func, SS / TT / FF | slack 0 | +25.9 / +141.7 / +189.9 ps | route3 |
 | `tmu_pipe` hold, func and shift, SS / TT / FF | slack 0 | +29.1 / +16.8 / +8.6 ps | route3 |
 | `tmu_pipe` port-register skew | at most 47.2 ps | 17.6 ps | route3 |
@@ -58,7 +58,7 @@ committed RTL, and top-level figures from the runs named.
 | Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.61% top after its routed ECO (toproute7 eco4) | layout report |
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
 | Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its routed ECO, with the final partition (toproute7 eco4) | scan-sim |
-| Four-state reset simulation, control outputs known after reset | none unknown | none unknown, RTL; six power-up states agree at gate level (toproute5) | reset-sim |
+| Four-state reset simulation, control outputs known after reset | none unknown | none unknown on the RTL, on the final `tmu_pipe` netlist (route3) and on the top's netlist with four partitions (toproute7 eco4), from an unknown power-up state and four random ones; six miss-queue state flops are proven 0 under reset and deposited | reset-sim |
 | `tmu` full sign-off | SIGNOFF PASS | SIGNOFF FAIL after the routed ECO: slack, electrical and clocks fail, 25 checks pass (IR drop failed only on its two pending rows, since removed) | toproute7 eco4 |
 | `tmu` setup, func, SS | slack 0 | -194.1 ps, 26 of 21,237 endpoints (-172.3 ps before the ECO); port budget -12.1 ps at `scan_out[15]` | toproute7 eco4 |
 | `tmu` hold, func and shift, SS / TT / FF | slack 0 | -42.5 / -43.3 / -42.8 ps at `pt_in[147]` (-30.6 / -28.8 / -26.9 ps before the ECO) | toproute7 eco4 |
@@ -66,9 +66,9 @@ committed RTL, and top-level figures from the runs named.
 | `tmu` slew and capacitance | Liberty and SDC limits | 219 pins over slew at SS (worst 0.715 ns), 1 over capacitance (101.7 fF); 310 and 11 before the ECO; every port buffered | toproute7 eco4 |
 | `tmu` static IR drop | at most 2.0% | 1.89% VDD (13.2 mV), 1.90% VSS (13.3 mV), with the ECO's M7 to M9 mesh and the feed points under each bump pad; 5.12% and 5.89% before | toproute7 eco4 |
 | `tmu` power, workload at TT | none | 259.7 mW, each partition counted at the 55.1 mW of its own run | toproute7 eco4 |
-| Flat timing across both levels | slack 0 | after the routed ECO, sign-off's SPEF at both levels: setup -377.3 ps (func SS, fill broadcast into `u_pipe0`), +409.9 ps (shift SS); hold -81.9 ps (SS) and -59.7 ps (FF) at input ports, both modes (before the ECO: -301.0, -69.8 and -47.6 ps) | flat-sta, toproute7 eco4 |
+| Flat timing across both levels | slack 0 | after the routed ECO, sign-off's SPEF at both levels and sign-off's port reference: setup -377.3 ps (func SS, fill broadcast into `u_pipe0`), +370.9 ps (shift SS); hold -42.3 ps (SS) and -42.8 ps (FF) at `pt_in[147]`, both modes | flat-sta, toproute7 eco4 |
 | Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS) and 33.6 ps (FF), hold +12.6 ps (SS) and +3.2 ps (FF), after the routed ECO | flat-sta, toproute7 eco4 |
-| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,301.7 ps (SS), 826.8 ps (FF), after the routed ECO | flat-sta, toproute7 eco4 |
+| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,340.7 ps (SS), 846.4 ps (FF), after the routed ECO | flat-sta, toproute7 eco4 |
 | DRC and LVS of `tmu` | clean | DRC clean on 129 of the die's 644 windows of 10 um (196,170 markers in 20 rules that stock blocks also break are not judged, against 113,730 before the ECO's mesh); LVS clean (metal and vias traced to every pin, no device extraction in the kit) | toproute7 eco4 |
 
 ## State
@@ -77,63 +77,75 @@ The RTL is frozen. It is complete at full size: four `tmu_pipe` partitions with 
 with its two staging SRAMs, 34 macros. From here an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
 
-The partition `tmu_pipe` is signed off: its full `signoff run` on the routed database ends in SIGNOFF PASS.
-The top `tmu` is routed with no router violation and streamed to GDS. Its final database is the routed
-ECO's (toproute7 eco4, `make top-eco`): repair on the routed parasitics, a buffer at every scan output,
-M7 to M9 power straps at half pitch and a full route of the repaired database. Its full `signoff run`
-ends in SIGNOFF FAIL on slack, electrical and clocks, and the design as a whole is not signed off. IR
-drop, which failed before the ECO, now passes. Each miss stands in `signoff/pending`.
+Closed: the partition `tmu_pipe` is signed off. Its full `signoff run` on the routed database ends in SIGNOFF
+PASS (route3), and the bench, coverage, mutants, protocol models and the project's own checks on it pass.
 
-Open items and known weaknesses:
+Open: the top `tmu`, and so the design as a whole, is not signed off. Its last full `signoff run`, on the
+routed ECO of toproute7 (eco4), ends in SIGNOFF FAIL on slack, electrical and clocks; each miss stands in
+`signoff/pending` with that run's figure. The top's flow has since been reworked so that each repair is made
+on the parasitics that the next stage keeps (`runs/tmu_route.rst`, "Reworked flow"): the final power grid is
+built at the floorplan, the flow works to sign-off's 320 ps and 92.16 fF from placement on, the tree balances
+the port registers and the partitions' clock pins, the partition's views limit each data input to the
+60 ps that their setup figures assume, slew is repaired again behind the global route's hold buffers, and
+the routed ECO routes only the nets that it changed. No run of the reworked flow has reached a routed
+database yet (toproute8 and toproute9 in the run table), so none of the top's figures above comes from it.
+Release 1.0 waits for a clean `make signoff` that passes at both levels.
 
-- After the routed ECO the top misses setup by 194.1 ps (func SS) in the fill drain's read path, hold by
-  up to 43.3 ps at the `pt_in` inputs, the port-register skew limit by 19.5 ps, the slew limit at 219 pins
-  (worst 0.715 ns) and the capacitance limit at one pin (toproute7 eco4). Before it they were 172.3 ps,
-  30.6 ps, within the limit, 310 pins and 11 pins (toproute7). The ECO repaired on the routes of the
-  base database, reaching +20.2 ps setup and +8.0 ps hold in the flow's view, and then routed every net
-  again, the clock nets too, so most of what it read no longer holds. Routing only the changed nets had
-  failed the other way: around the kept wires, global routing ended with 503 overflows and one input took
-  a 98.6 fF detour to its flop (2.86 ns of slew). The next revision is to keep the clock nets and
-  unchanged nets, clear the overflow of the changed ones, and repair once more on the new parasitics. The
-  ECO's detailed route took 3 hours 37 minutes on 14 threads; a full rebuild takes about 95 minutes for
-  the partition and 4 hours for the top.
-- Flat timing after the routed ECO misses setup by 377.3 ps (func SS, toproute7 eco4; 301.0 ps before the
-  ECO) from the drain's `pipe_fill_data[180]` register into `u_pipe0`: one INVx6 drives the fill bit to
-  the partitions with 113.2 fF, and the output of the partition's first hold buffer switches 881.8 ps later. The
-  top's own timing reads the partition through its Liberty view, whose setup and hold constraints at the
-  inputs are single values taken at the partition run's input slew, so such a slew costs nothing there,
-  and the top's slack is trusted only once the electrical check passes. Hold misses by 81.9 ps (SS) and
-  59.7 ps (FF) at input ports. The flat session takes the mean clock arrival of all registers as the port
-  reference, which differs from the top's own.
+### Cell count
+
+The first plan counted about 118,000 placed cells, about 14,000 of them in the top's own logic. Trial
+synthesis at RTL freeze gave 30,038 a partition and 35,793 in the top (Specification, Main sizes and
+margins), about 169,000 placed in all once repair and the trees come in; nothing was padded or cut to meet
+the first figure. Measured: 4 x 30,743 in the partitions (route3) and 45,630 in the top's own logic
+(toproute7 eco4), 168,602 in all. The top's own logic is about three times the first plan because the
+19-row result FIFO of each pipe (the credit round trip of a 17-cycle hit) and the 64-entry miss queue are
+kept in flip-flops with row clock gates, 9,568 registers in all, and the approved cells have no flip-flop
+with a load enable, so every held bit also takes a multiplexer. The routed count adds 3,440 hold buffers
+and the clock tree to the 38,807 synthesised cells.
+
+### Open items and known weaknesses
+
+- Top timing and electrical (toproute7 eco4): setup -194.1 ps (func SS) in the fill drain's read path,
+  hold -43.3 ps at the `pt_in` inputs, port-register skew 66.7 ps against 47.17 ps, 219 pins over the slew
+  limit and one over capacitance. That ECO repaired on the base routes and then routed every net again,
+  the clock nets too, so most of its repair did not hold; the reworked flow above answers each cause, and
+  its figures are not yet measured.
+- Flat timing (toproute7 eco4) misses setup by 377.3 ps (func SS) from the drain's `pipe_fill_data[180]`
+  register into `u_pipe0`, where one INVx6 drove the fill bit to the partitions with 113.2 fF and the
+  partition's first hold buffer switched 881.8 ps later. The top's own timing reads the partition through
+  Liberty views whose input constraints are single values, so the views now limit each data input to the
+  60 ps slew at which the slow view takes them, and the top's repair keeps the inputs there (Specification,
+  Clocks). Hold at the fast view can then be optimistic by up to 22 ps, which flat timing checks.
+- `scan_out[15]` missed its functional output budget by 12.1 ps (toproute7 eco4). Not yet decided between
+  meeting it and timing the scan outputs in shift mode only, where they carry data.
+- Time: a rebuild from an empty folder takes 107 minutes for the partition (this machine, 8 threads), and
+  the top's detailed route alone took 2 hours 44 minutes on 14 threads (toproute7), two thirds of it in the
+  spine west of the staging SRAMs, where the cells stand at 64.7% density against the partition's 42.8%
+  (`runs/tmu_droute_time.rst`). With the routed ECO and the top's sign-off, a clean `make signoff` takes
+  longer than 6 hours. Widening the channel to its 12 um limit would give the spine about 3 um (to about 61%
+  density); it is not done.
 - The top's static IR drop, 1.89% (VDD) and 1.90% (VSS) against its 2.0% share (toproute7 eco4), leaves
-  little margin. An IR trial on the toproute7 database with ideal M7 straps, outside the flow and not a
-  sign-off figure, still read 1.22%, so a further cut needs denser M6 straps
-  or M7 straps over the pass-through pin columns, where the ECO's mesh leaves them out. The supply bumps
-  are the project's assumption (a 50 um array per rail, 16 um pads, each feeding the M9 straps under it).
-- The gate-level reset simulation in four-state logic goes unknown at the first configuration beat through X
-  pessimism in the miss queue's state logic (a next state of (QN | a) & (!QN | b) with a = b = 0), so the
-  four-state check runs on the RTL. At gate level, six random power-up states of the top after its tree
-  (toproute5) with the final partition agree cycle for cycle over 654 cycles; a flop that reset misses
-  would still start alike in all six with a chance of 1 in 32.
+  little margin. The supply bumps are the project's assumption (a 50 um array per rail, 16 um pads, each
+  feeding the M9 straps under it).
 - The scan shift simulation checks chain lengths and inversions, not which flops sit on each chain, and has
   no timing.
-- Surviving mutants: at the top, two in the miss queue that need 57 and 64 entries outstanding, beyond the 37
-  of the bench's deepest scenario and the about 44 that four partitions hold without evictions, the tag
-  banks' read enable (power only), and a
-  fill step that would lose its cycle behind a walk, which the configuration sequencing never allows. In the
-  partition, one most likely equivalent (a duplicate group in the probe order) and two that only delay a
-  probe by a cycle.
+- Surviving mutants (`doc/testbench.rst`, Surviving mutants): at the top, the tag banks' read enable (power
+  only) and a fill read that is not retried, which no legal input makes wait; in the partition, two
+  equivalents (a duplicate group in the probe order, and an arm of the walk's set register that holds the
+  same value).
 - Result FIFO overflow is seen by the bench only through wrong, missing or extra result beats: sign-off
   refuses a bench that reaches inside the design, and the RTL carries no assertions.
 - The SRAMs have typical timing views only, so every figure that rests on them is an estimate. Sign-off adds
   the specification's SRAM powers to the power in their Liberty, so the partition's 41.3 mW of SRAM power is
   pessimistic by about 23 mW.
 - The review finding C4 (replay power) stays open. C5 (`scan_en` settling at the row gates) and C6 (gated
-  clock hold at the top) are closed by flat timing after the routed ECO.
+  clock hold at the top) are closed by flat timing after the routed ECO (toproute7 eco4).
 - The lookup model checks one set, two probe positions and two queue entries, and the message model has no
   eviction.
 - A hit takes 17 cycles, one more than the plan's 16, and `l1_req_valid` is gated by the synchronised reset
   rather than coming straight from a flop.
+- In the bench's L1 model, an aimed stray fill (0x0E) holds `l1_req_ready` low for four cycles even inside a
+  0x0C window, where the L1 otherwise takes every request at once, so such a window is not ready throughout.
 
 ## Layout of the repository
 
@@ -159,10 +171,11 @@ Open items and known weaknesses:
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make cases` | Reference model self-test and the bench cases |
 | `make pipe-route`, `make pipe-eco`, `make pipe-views` | `tmu_pipe` to its routed and repaired GDS, and its views for the top (LEF, Liberty at each corner, netlist, GDS) |
-| `make top-grt`, `make top-route`, `make top-eco` | `tmu` through global routing, detailed routing and its ECO (repair, M7 to M9 mesh at half pitch, full route), on the partition's views |
+| `make top-grt`, `make top-route`, `make top-eco` | `tmu` through global routing, detailed routing and its ECO (repair on the routed parasitics, then a route of the touched nets only), on the partition's views |
 | `make feeds` | The partition's IR feed points from the top's floorplan (`signoff/tmu_pipe_feeds.toml`) |
-| `make bump-sources` | The top's IR feed points under each supply bump, on the ECO's mesh (the generated block in `signoff/tmu.toml`) |
-| `make reset-sim`, `make scan-sim` | Four-state reset simulation of the RTL, scan shift simulation of the final netlists |
+| `make bump-sources` | The top's IR feed points under each supply bump, on the floorplan's grid (the generated block in `signoff/tmu.toml`) |
+| `make reset-sim`, `make scan-sim` | Four-state reset simulation of the RTL and the final netlists, scan shift simulation of the final netlists |
 | `make flat-sta`, `make layout-report` | Flat timing across both levels with the gated clock nets and `scan_en` settling, and each level's physical report |
 | `make signoff` | Both levels to GDS, `signoff run` at each, then the project's own checks |
 | `make early` | `signoff run --early` on both placed levels |
+| `make handoff`, `make handoff-check` | Both levels' views for chip integration with a manifest, under `build/handoff`, and the top's views timed once in OpenSTA against sign-off |
