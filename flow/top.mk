@@ -130,9 +130,9 @@ $(TOP_RESULTS)/4_cts.sdc: $(TOP_RESULTS)/4_cts.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # GLOBAL ROUTE
-# Global route with the stage's repair of slew, capacitance, setup and hold, then slew and capacitance once
-# more behind the hold buffers (grt_repair.tcl).
-$(eval $(call top_stamp,grt,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/tmu/config.mk flow/tmu/route.mk flow/tmu/grt_layers.tcl flow/tmu/grt_repair.tcl))
+# Global route with the stage's repair of slew, capacitance, setup and hold. A further slew repair after it
+# was tried and withdrawn: its incremental route detoured around the staging SRAMs (runs/tmu_route.rst).
+$(eval $(call top_stamp,grt,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/tmu/config.mk flow/tmu/route.mk flow/tmu/grt_layers.tcl))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha
 	$(TOP_ORFS) do-5_1_grt

@@ -594,3 +594,57 @@ earlier trial with the new views changed 2,579 nets (1,700 new cells, most of th
 the partition inputs on the old placement), and its incremental global route had not ended after 50
 minutes on one thread. The incremental route is therefore only for an ECO of about a thousand nets or
 fewer, which is why the limits now act from placement on.
+
+The toproute8 detailed route, started again alone, was lost when the machine shut down in its first pass.
+
+Slew repair behind the hold buffers (toproute9, withdrawn)
+---------------------------------------------------------
+
+toproute9 rebuilt both levels from an empty build folder on a new machine, with one change to the flow: a
+hook after the global-route stage (``grt_repair.tcl``) ran ``repair_design`` once more behind the stage's
+hold buffers, legalised, and routed the touched nets again incrementally. Up to that hook the run repeated
+toproute8 exactly (the same clock balance report, the same stage log figures), and took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (8 threads)
+     - Wall time
+   * - Partition, synthesis to views (``make pipe-views``)
+     - 107 min
+   * - Partition sign-off (``make signoff-pipe``), beside the top's placement
+     - 15 min, SIGNOFF PASS with route3's slack
+   * - Top synthesis and floorplan
+     - 6 min
+   * - Top placement and scan stitching
+     - 18 min
+   * - Top clock tree and repair
+     - 12 min
+   * - Top global route and repair, the hook included
+     - 32 min (the hook 3.5 min)
+
+The hook made the database worse::
+
+    [INFO FLW-0981] global route, after the stage's repair: slew 50, capacitance 0
+    [INFO RSZ-0034] Found 27 slew violations.
+    [INFO RSZ-0038] Inserted 33 buffers in 27 nets.
+    [INFO FLW-0982] global route, after the slew repair behind the hold buffers: slew 20, capacitance 0
+    worst slack max -226.25
+
+Before it, the stage's own report read -74.2 ps. The new worst path enters at ``fill_data[187]``: three hold
+buffers at the port, then the port buffer ``input104`` (a BUFx2) drives 56.5 fF at 374 ps of slew, 159 ps of
+wire, to the hold buffer ``hold17526`` in front of ``u_miss_unit.u_staging.fill_data_q[187]``. The two cells
+are 11 um apart in x and 14 um in y, but the incremental route of that net has 93 guide boxes and climbs to
+y = 130 um and west to x = 252 um over M4 to M7 before it comes back. The slew misses left were new ones of
+the same kind (``input24/A`` at 677 ps). The detailed route of toproute9 was stopped in its first pass,
+and the hook was withdrawn.
+
+Cause. Every such detour lies at the east end of the spine. The staging SRAMs are 46.8 um tall in a 51.6 um
+spine and block M1 to M4, so every L1 port signal between the east edge and the fill register in the channel
+between the SRAMs, the L1 requests, and the fill broadcast to the west partitions cross an SRAM on M5 to M7,
+with M6 the only horizontal layer. The global route used 98 to 101% of M6 there (``tmu_droute_time.rst``), so
+an incremental route of a net there finds no room and detours, both in the stage's own repair (the hold
+buffers behind ``fill_data[32]`` and ``fill_data_q[181]`` of toproute8) and in any later ECO. The same port
+area is crowded with cells: the port buffers of ``fill_data[187]`` and its neighbours stand 9 to 14 um south
+of their pins, with the hold buffers of 256 fill inputs around them.
+

@@ -3,7 +3,6 @@
 # are routed again incrementally, so that the detailed route starts from a repaired database.
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL   = $(TMU_FLOW)/grt_layers.tcl
-export POST_GLOBAL_ROUTE_TCL  = $(TMU_FLOW)/grt_repair.tcl
 
 # DETAILED ROUTE
 # A marker report after every pass, to see where the router spends its passes.

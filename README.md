@@ -89,6 +89,10 @@ the port registers and the partitions' clock pins, the partition's views limit e
 60 ps that their setup figures assume, slew is repaired again behind the global route's hold buffers, and
 the routed ECO routes only the nets that it changed. No run of the reworked flow has reached a routed
 database yet (toproute8 and toproute9 in the run table), so none of the top's figures above comes from it.
+toproute9 rebuilt both levels from an empty folder: the partition again signed off with route3's figures,
+and the top repeated toproute8 up to global routing (-74.2 ps in the flow's view, 50 slew misses). A slew
+repair behind the global route's hold buffers made it worse (-226.3 ps), because its incremental route
+detoured around the staging SRAMs, and it was withdrawn (`runs/tmu_route.rst`).
 Release 1.0 waits for a clean `make signoff` that passes at both levels.
 
 ### Cell count
@@ -118,8 +122,14 @@ and the clock tree to the 38,807 synthesised cells.
   Clocks). Hold at the fast view can then be optimistic by up to 22 ps, which flat timing checks.
 - `scan_out[15]` missed its functional output budget by 12.1 ps (toproute7 eco4). Not yet decided between
   meeting it and timing the scan outputs in shift mode only, where they carry data.
-- Time: a rebuild from an empty folder takes 107 minutes for the partition (this machine, 8 threads), and
-  the top's detailed route alone took 2 hours 44 minutes on 14 threads (toproute7), two thirds of it in the
+- The east end of the spine is congested: the staging SRAMs fill 46.8 um of the 51.6 um spine and block M1
+  to M4, so the L1 port signals, the L1 requests and the fill broadcast to the west partitions all cross an
+  SRAM with M6 as their only horizontal layer. Every incremental route there detours, in the global route's
+  own repair and in any ECO. A floorplan that turns the SRAMs so that their pins face a logic channel along
+  the spine is under trial (`runs/tmu_route.rst`).
+- Time: a rebuild from an empty folder takes 107 minutes for the partition (toproute9, 8 threads) and 68
+  minutes for the top up to its global route, and the top's detailed route alone took 2 hours 44 minutes on
+  14 threads (toproute7), two thirds of it in the
   spine west of the staging SRAMs, where the cells stand at 64.7% density against the partition's 42.8%
   (`runs/tmu_droute_time.rst`). With the routed ECO and the top's sign-off, a clean `make signoff` takes
   longer than 6 hours. Widening the channel to its 12 um limit would give the spine about 3 um (to about 61%
