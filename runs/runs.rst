@@ -293,6 +293,17 @@ with each corner's SPEF. Hold is at the fast corner.
      - 18,630 after pass 0, unfinished
      - 3,153 hold buffers at the tree, 51 slew buffers at global route, 50 slew misses left
      - ``tmu_route.rst``
+   * - toproute9
+     - tmu
+     - both levels rebuilt from an empty folder; global route with a further slew repair after it
+       (withdrawn); detailed route stopped in pass 0
+     - -226.3 (flow view, input ``fill_data[187]``), against -74.2 before the further repair
+     - not measured
+     - +0.6 (flow view)
+     - 0
+     - not run to the end
+     - 33 buffers and 4 resized in 27 nets by the further repair; slew misses 50 before it, 20 after
+     - ``tmu_route.rst``
    * - toproute7 trial ECOs
      - tmu
      - incremental ECO on the toproute7 routed database, stopped in global and in detailed routing
