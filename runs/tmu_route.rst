@@ -648,3 +648,24 @@ buffers behind ``fill_data[32]`` and ``fill_data_q[181]`` of toproute8) and in a
 area is crowded with cells: the port buffers of ``fill_data[187]`` and its neighbours stand 9 to 14 um south
 of their pins, with the hold buffers of 256 fill inputs around them.
 
+Staging SRAMs turned to face a channel (trial, failed at pin access)
+---------------------------------------------------------------------
+
+A trial floorplan, outside the committed flow, turned both staging SRAMs R270 and let them abut at the east
+end, 2.4 um above the south partitions, so that their pin edges faced north into a logic channel of 16 um
+along the spine, and gave them M6 straps across their now vertical M4 rails. The grid and its connectivity
+check passed once the SRAMs abutted and kept the 2.4 um strip below them; with a 4.3 um gap between them the
+grid stopped at ``[ERROR PDN-0179] Unable to repair all channels``, and flush with the partitions the rail of
+the last row in the east margin lost its grid (``PSM-0069``). Placement (target density 0.75) and the tree
+passed, with the worst slack at +4.8 ps after placement against +13.5 ps in toproute9. The global route
+stopped at pin access::
+
+    [ERROR DRT-0073] No access point for u_miss_unit.u_staging.g_sram\[0\].u_sram.u_macro/rd_out[0] (fakeram7_64x256).
+
+The turned pins stand on the M5 tracks (``rd_out[0]`` from x = 167.520 to 167.544 um, tracks at 0.012 um plus
+multiples of 48 nm), but each is a 24 x 36 nm stub of M4, a horizontal layer, at a 48 nm pitch: there is no
+room for an M4 extension between neighbours and none for a V4 enclosure on the stub, so the SRAM's pins can
+only be reached from the side that it was drawn with. The SRAMs therefore keep their pin edges vertical, and
+with both side by side in a spine 4.8 um taller than they are, one of the two flows (the L1 fill into the
+channel, or the fill broadcast out of it) must cross an SRAM above M4.
+

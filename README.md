@@ -125,8 +125,9 @@ and the clock tree to the 38,807 synthesised cells.
 - The east end of the spine is congested: the staging SRAMs fill 46.8 um of the 51.6 um spine and block M1
   to M4, so the L1 port signals, the L1 requests and the fill broadcast to the west partitions all cross an
   SRAM with M6 as their only horizontal layer. Every incremental route there detours, in the global route's
-  own repair and in any ECO. A floorplan that turns the SRAMs so that their pins face a logic channel along
-  the spine is under trial (`runs/tmu_route.rst`).
+  own repair and in any ECO. Turning the SRAMs so that their pins face a channel along the spine failed at
+  pin access, since their M4 pin stubs can only be reached from the side they are drawn on
+  (`runs/tmu_route.rst`). No fix of this cause is in the flow yet.
 - Time: a rebuild from an empty folder takes 107 minutes for the partition (toproute9, 8 threads) and 68
   minutes for the top up to its global route, and the top's detailed route alone took 2 hours 44 minutes on
   14 threads (toproute7), two thirds of it in the
