@@ -304,6 +304,17 @@ with each corner's SPEF. Hold is at the fast corner.
      - not run to the end
      - 33 buffers and 4 resized in 27 nets by the further repair; slew misses 50 before it, 20 after
      - ``tmu_route.rst``
+   * - staging SRAMs turned (trial)
+     - tmu
+     - floorplan trial on toproute9's synthesis: both staging SRAMs R270, pins facing a channel; stopped at
+       pin access of the global route (DRT-0073)
+     - +4.8 after placement
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - target density 0.75 at global placement
+     - ``tmu_route.rst``
    * - toproute7 trial ECOs
      - tmu
      - incremental ECO on the toproute7 routed database, stopped in global and in detailed routing
