@@ -6,7 +6,10 @@ block caches, a shared 64-entry miss queue to the L1 and ping-pong fill staging.
 yield-approved cell list at 1.06 GHz (0.9434 ns), as four hardened `tmu_pipe` partitions around the top
 level `tmu`, with 34 SRAM macros.
 
-![tmu placement: four partitions around the spine, staging SRAMs at its east end](runs/tmu_place.png)
+![tmu routed (toproute7 eco4, the last routed database): the top's wiring over the spine, the channel and the four partitions](runs/tmu_route.png)
+
+The placement of the current flow (toproute9, the same as toproute8) is in `runs/tmu_place.png`: the four
+partitions around the spine, the staging SRAMs at its east end.
 
 ## Test command
 
