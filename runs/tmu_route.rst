@@ -669,3 +669,17 @@ only be reached from the side that it was drawn with. The SRAMs therefore keep t
 with both side by side in a spine 4.8 um taller than they are, one of the two flows (the L1 fill into the
 channel, or the fill broadcast out of it) must cross an SRAM above M4.
 
+Detailed route of the committed flow (toproute9 without the withdrawn repair)
+------------------------------------------------------------------------------
+
+The global route that the committed flow makes, rebuilt in a folder of its own (the same figures as
+toproute8: -74.2 ps, 50 slew misses, 592,733 um, no overflow after 11 extra rounds), was given to the
+detailed router on 14 threads while the records were written, beside a CI run. Its first pass::
+
+    [INFO DRT-0199]   Number of violations = 18630.
+    [INFO DRT-0267] cpu time = 08:21:00, elapsed time = 00:39:19, memory = 20853.09 (MB), peak = 23863.34 (MB)
+
+against 17,538 violations and 8.55 CPU hours in toproute7, whose global route held back a quarter of M6. The
+full M6 capacity therefore did not make the first pass cheaper, which agrees with the spine, not the
+global route, setting its cost. The route was stopped in its second pass, when the machine was handed back.
+
