@@ -681,5 +681,5 @@ detailed router on 14 threads while the records were written, beside a CI run. I
 
 against 17,538 violations and 8.55 CPU hours in toproute7, whose global route held back a quarter of M6. The
 full M6 capacity therefore did not make the first pass cheaper, which agrees with the spine, not the
-global route, setting its cost. The route was stopped in its second pass, when the machine was handed back.
+global route, setting its cost. The route was stopped in its second pass.
 
