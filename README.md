@@ -89,8 +89,7 @@ routed ECO of toproute7 (eco4), ends in SIGNOFF FAIL on slack, electrical and cl
 on the parasitics that the next stage keeps (`runs/tmu_route.rst`, "Reworked flow"): the final power grid is
 built at the floorplan, the flow works to sign-off's 320 ps and 92.16 fF from placement on, the tree balances
 the port registers and the partitions' clock pins, the partition's views limit each data input to the
-60 ps that their setup figures assume, slew is repaired again behind the global route's hold buffers, and
-the routed ECO routes only the nets that it changed. No run of the reworked flow has reached a routed
+60 ps that their setup figures assume, and the routed ECO routes only the nets that it changed. No run of the reworked flow has reached a routed
 database yet (toproute8 and toproute9 in the run table), so none of the top's figures above comes from it.
 toproute9 rebuilt both levels from an empty folder: the partition again signed off with route3's figures,
 and the top repeated toproute8 up to global routing (-74.2 ps in the flow's view, 50 slew misses). A slew
@@ -133,9 +132,9 @@ and the clock tree to the 38,807 synthesised cells.
   (`runs/tmu_route.rst`). No fix of this cause is in the flow yet.
 - Time: a rebuild from an empty folder takes 107 minutes for the partition (toproute9, 8 threads) and 68
   minutes for the top up to its global route, and the top's detailed route alone took 2 hours 44 minutes on
-  14 threads (toproute7), two thirds of it in the
-  spine west of the staging SRAMs, where the cells stand at 64.7% density against the partition's 42.8%
-  (`runs/tmu_droute_time.rst`). With the routed ECO and the top's sign-off, a clean `make signoff` takes
+  14 threads (toproute7), two thirds of it in the spine west of the staging SRAMs, where the cells stand at
+  64.7% density against the partition's 42.8% (`runs/tmu_droute_time.rst`). Giving M6 its full capacity at
+  global routing did not make the first pass cheaper (18,630 violations in 8.35 CPU hours, toproute9). With the routed ECO and the top's sign-off, a clean `make signoff` takes
   longer than 6 hours. Widening the channel to its 12 um limit would give the spine about 3 um (to about 61%
   density); it is not done.
 - The top's static IR drop, 1.89% (VDD) and 1.90% (VSS) against its 2.0% share (toproute7 eco4), leaves
