@@ -271,7 +271,9 @@ Scan
 In shift mode ``scan_en`` is 1, ``clk`` runs at 100 MHz and every flip-flop except the two of the reset
 synchroniser shifts. Chain *4p+k* is chain *k* of partition *p*, and chains 16 to 19 are the top's own. The
 chains are inverting where the scan cell's output is inverted. The reset is synchronous inside the block, so
-shifting does not disturb it.
+shifting does not disturb it. ``scan_out`` carries chain data only in shift mode. While ``scan_en`` is 0 it
+follows the last flip-flop of each chain, and no receiver may sample it, so it has no functional setup
+requirement.
 
 Integration
 -----------

@@ -255,9 +255,12 @@ flat timing check, which reads the partition's own netlist, judges those paths e
 The two ready signals travel with the shader side they belong to, so ``req_ready`` has the result budget and
 ``res_ready`` the request budget. Minimum delays are 0. In shift mode and on the scan ports, which the
 specification's limits leave to us, every port gets a delay too, since a port with none would be an
-unconstrained endpoint. ``rst_n`` is asynchronous: it is bounded by ``set_max_delay -ignore_clock_latency``
-and its hold check is removed with ``set_false_path -hold``. The partition's own port budgets are derived in
-the section Partition port budgets.
+unconstrained endpoint. The scan ports have 500 ps in functional mode and 2 ns in shift mode. ``scan_out``
+carries data only in shift mode (Interface, section Scan), so in functional mode its setup check is removed
+with ``set_false_path -setup`` and its hold check stays; the flow's own constraints keep the 500 ps.
+``rst_n`` is asynchronous: it is bounded by ``set_max_delay -ignore_clock_latency`` and its hold check is
+removed with ``set_false_path -hold``. The partition's own port budgets are derived in the section Partition
+port budgets.
 
 Reset
 -----
