@@ -43,19 +43,21 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# CLOCK NETS KEPT
-# A resized flop moves its clock pin, and its leaf net would then be routed again, so the repair may
-# buffer around registers and clock cells but not resize them.
-set kept {}
+# REGISTERS AND CLOCK CELLS KEPT
+# A resized flop moves its clock pin, and its leaf net would then be routed again. Every flip-flop,
+# latch and clock gate master is barred from the repair's choice, so that no register changes size.
+# Marking the registers dont_touch instead stopped the repair at the first buffer that it put in
+# front of one (RSZ-3006 on u_miss_unit.read_data[39], toproute10). Clock cells whose size the repair
+# changes anyway go back to their own master after it, which keeps their pins and wires.
+set_dont_use [get_lib_cells {*/SDF* */DFF* */ASYNC_DFF* */ICG* */DHL* */DLL*}]
+set clock_cells {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
-  if {[regexp {^(SDF|DFF|ASYNC_DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]
-      || ($output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK")} {
-    $inst setDoNotTouch 1
-    lappend kept $inst
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    lappend clock_cells $inst
   }
 }
-utl::info FLW 977 "ECO: [llength $kept] registers and clock cells kept as they are"
+utl::info FLW 977 "ECO: register masters barred from the repair, [llength $clock_cells] clock cells kept"
 
 # REPAIR
 # Slew and capacitance first, then hold with scan_en free, as in the tree stage, then slew and
@@ -99,8 +101,25 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -verbose
 unset_case_analysis [get_ports scan_en]
 
-foreach inst $kept {
-  $inst setDoNotTouch 0
+set restored 0
+foreach inst $clock_cells {
+  set master [dict get $masters [$inst getName]]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+set resized_registers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]
+      && [regexp {^(SDF|DFF|ASYNC_DFF|ICG|DHL|DLL)} [dict get $masters $name]]} {
+    incr resized_registers
+  }
+}
+utl::info FLW 978 "ECO: $restored clock cells put back to their own master, $resized_registers registers resized"
+if {$resized_registers} {
+  utl::error FLW 979 "ECO: $resized_registers registers changed size although their masters were barred"
 }
 
 # LEGALISATION
@@ -152,6 +171,64 @@ foreach net [$block getNets] {
   }
   lappend rerouted $name
 }
+
+# NEIGHBOURS' NETS
+# A new or resized cell can take the access point that a neighbour's routed pin used, and the router
+# then stops on a net that the repair did not touch ([ERROR DRT-1231] at in_key_q[2][4]/SE, toproute10).
+# The signal nets of every cell within 1 um of a new or resized one, in its row and the rows next to it,
+# are therefore routed again too, within their own guides. Clock nets keep their wires.
+set halo_x [ord::microns_to_dbu 1.0]
+set halo_y [ord::microns_to_dbu 0.1]
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    lappend changed_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+}
+set neighbour_nets 0
+set neighbour_clock_pins 0
+set rerouted_names [dict create]
+foreach name $rerouted {
+  dict set rerouted_names $name 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set near 0
+  foreach area $changed_boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted_names [$net getName]]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr neighbour_clock_pins
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted_names [$net getName] 1
+    lappend rerouted [$net getName]
+    incr neighbour_nets
+  }
+}
+utl::info FLW 974 "ECO: $neighbour_nets nets of neighbouring cells routed again, $neighbour_clock_pins clock pins beside them kept"
 utl::info FLW 973 "ECO: $added cells added, $resized resized, [llength $rerouted] nets to route again"
 if {[llength $clock_nets]} {
   utl::warn FLW 975 "ECO: clock nets touched: $clock_nets"
