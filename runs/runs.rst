@@ -315,6 +315,30 @@ with each corner's SPEF. Hold is at the fast corner.
      - not run
      - target density 0.75 at global placement
      - ``tmu_route.rst``
+   * - toproute10
+     - tmu
+     - first routed database of the reworked flow: toproute9's global route without the withdrawn repair,
+       detailed route (3 h 48 min on 14 threads), fill, final report, GDS; sign-off of timing, routing
+       and antenna on it (``-D variant=base``)
+     - -74.2 (func, ``fill_data[32]``), TT and FF met
+     - -98.1, 4 endpoints
+     - +2.0 (FF), both modes
+     - 0
+     - 0 at the end of the route; the routing check passes
+     - 501,373 um, 548,372 vias; port-register skew 24.4 ps (SS); slew misses 56 (SS), 8 (TT), 4 (FF)
+     - ``tmu_route.rst``, ``excerpts/tmu/toproute10_base_signoff.txt``
+   * - toproute10 ECO
+     - tmu
+     - routed ECO on the toproute10 database: stopped in repair (RSZ-3006), then twice in detailed route
+       at one untouched pin without access point (DRT-1231); a fourth run wrote the database before the
+       route, which shows no change near that pin
+     - +11.9 in the ECO's own view after repair, not routed
+     - not measured
+     - not measured
+     - not measured
+     - not finished
+     - 35 cells added, 11 resized; 77 changed nets, 929 with the neighbours' nets
+     - ``tmu_route.rst``
    * - toproute7 trial ECOs
      - tmu
      - incremental ECO on the toproute7 routed database, stopped in global and in detailed routing

@@ -683,3 +683,110 @@ against 17,538 violations and 8.55 CPU hours in toproute7, whose global route he
 full M6 capacity therefore did not make the first pass cheaper, which agrees with the spine, not the
 global route, setting its cost. The route was stopped in its second pass.
 
+
+Routed database of the reworked flow (toproute10)
+--------------------------------------------------
+
+toproute10 is the first run of the reworked flow to reach a routed database. Its global route is the one
+above, made by the committed files in a folder of its own and taken into the top's build folder with its
+stamp, so ``make top-route`` started at the detailed route. With 14 threads the route took 3 h 48 min
+(detailed route 3 h 41 min, 39.6 CPU hours, peak 27.5 GB), and the fill, final report and GDS another
+10 minutes. A CI run shared the machine from the fourth pass on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - toproute10
+     - toproute7
+   * - 0
+     - 18,630, 39.3 min
+     - 17,538, 39.5 min
+   * - 1
+     - 3,231, 69.7 min, 13.6 CPU h
+     - 2,620, 39.2 min, 8.5 CPU h
+   * - 2
+     - 2,714, 49.3 min, 9.3 CPU h
+     - 1,904, 34.5 min, 6.7 CPU h
+   * - 3
+     - 334, 37.7 min
+     - 69, 20.6 min
+   * - 4 to the end
+     - 218, 159, 122, 92, 92, 18, 21, 1, 0 in 24.4 min
+     - 15, 14, 14, 0 in 30.1 min
+
+The first pass cost the same as toproute7's, but the next three left more violations and took 1.4 to 1.8
+times as long. The one flow setting that changed the global route between the two is the full M6 capacity,
+so the likely cause is the crowding of M6 over the staging SRAMs, which the global route now fills to its
+capacity; the markers of the later passes were not mapped to confirm it. The route is 501,373 um with
+548,372 vias.
+
+The final stage's own report (``6_final_corners.rpt``, ``scan_en`` free as in the flow) reads setup -80.6
+ps at the slow corner (TNS -213.8 ps), +129.4 ps at the fast one, and hold +9.9 ps (slow) and +2.0 ps
+(fast). The worst setup path is the one of the global route: three BUFx2 hold buffers at ``fill_data[32]``,
+the last driving 40.3 fF at 337.6 ps to the port buffer ``input189``.
+
+The tree held after routing (``6_clock_balance.rpt``): at the slow corner every port group lies within
+-26.7 to +18.1 ps of the flops' mean, the partitions' clock pins within -10.1 to +32.8 ps, and the staging
+SRAMs 18.1 and 19.7 ps early.
+
+Sign-off on the routed database before the ECO (``signoff run signoff/tmu.toml -D variant=base --only
+timing,routing,antenna``, excerpt ``excerpts/tmu/toproute10_base_signoff.txt``):
+
+- Routing passes (no open, short or rule violation).
+- Port-register skew passes at every corner: 24.4 ps (SS), 20.4 ps (TT), 22.0 ps (FF) against 47.17 ps,
+  none of 1,275 port registers over. In toproute7 eco4 it was 66.7 ps.
+- Hold passes in both modes at every corner, worst +1.96 ps at ``pt_in[221]`` (FF). In toproute7 eco4 it
+  missed by 43.3 ps at the ``pt_in`` inputs.
+- Capacitance passes. Slew misses at 56 pins (SS), 8 (TT) and 4 (FF), the last four partition inputs of
+  ``u_pipe1`` at 90.4 ps against the views' 60 ps; 219 in toproute7 eco4.
+- Setup misses at 4 of 21,237 endpoints in the functional mode at SS, TNS -98.1 ps: from ``fill_data[32]``,
+  ``[176]`` and ``[149]`` into the fill register by 74.2, 19.4 and 3.6 ps, and by 0.9 ps in the drain's read
+  path (``arrival_read_q[4]`` to ``read_id[1]``). TT and FF pass.
+- The functional output budget of ``scan_out`` is met by the exception: the exceptions check finds each of
+  the five exceptions matched and reasoned.
+- The sdc, constrained, corners and parasitics checks pass.
+
+The fill broadcast reaches the east partitions right above and below the staging SRAMs: the ``fill_data``
+pins of ``u_pipe1`` and ``u_pipe3`` span x = 184.3 to 265.0 um, and the SRAMs x = 180.6 to 261.1 um, with
+2.4 um of spine between them and each partition's edge. Every one of those 512 sinks is reached over an SRAM
+on M5 and M6 or along the two strips, which is the demand that fills M6 there; the west partitions'
+pins span x = 42.8 to 123.5 um, over the open spine. The routed picture (``tmu_route.png``, made by ``make
+top-route-picture TOP_VARIANT=base``) shows the top's M6 and M7 wires spread over both east partitions, up
+to their far edges, while over the west partitions there are almost none.
+
+The routed ECO (``make top-eco``) stopped twice before its route was done:
+
+- The first attempt stopped two minutes in, in its first ``repair_design``::
+
+      [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_miss_unit.u_drain.pipe_fill_data\[39\]$_DFF_P_/D' is dont_touch. Cannot insert a buffer.
+      [ERROR RSZ-3006] Failed to insert buffer before loads for net u_miss_unit.read_data\[39\]
+
+  The ECO had marked every register and clock cell dont_touch, so that no flop would change size and move
+  its clock pin, and the resizer then stops at the first buffer that it puts before such a cell. The ECO
+  now bars every flip-flop, latch and clock-gate master from the repair's choice instead, and puts any
+  clock cell that the repair resized back to its own master (none was).
+- The second attempt repaired 27 slew misses (24 buffers, 3 resized cells), 46 hold endpoints (11
+  buffers) and 5 setup endpoints (11 cells resized, 9 of them to a faster threshold voltage), to +11.9 ps
+  in its own view with its 10 ps margin; 35 cells added, 11 resized, 77 nets to route again. Its detailed
+  route stopped 12 to 19 minutes in, on a net that the repair had not touched::
+
+      [ERROR DRT-1231] Pin u_miss_unit.u_arbiter.in_key_q\[2\]\[4\]$_DFF_P_/SE does not have access point
+
+  A new or resized cell beside a routed pin might have taken the access point that its wire used, so a
+  third attempt also routed again the signal nets of every cell within 1 um of a new or resized one (852
+  more nets, 929 in all).
+- The third attempt made the same repair, reported the same pin 12 to 21 minutes into its detailed route,
+  and was killed before the end of that pass, where the second attempt had stopped. A fourth run of the
+  ECO, stopped once it had written its database before the detailed route (``6_0_eco_placed.odb``), shows
+  that no cell within 3 um and two rows of the flop (an SDFHx1, MX, at x = 158.38 um, y = 93.69 um in the
+  spine west of the staging SRAMs) was added, resized or moved, and that none of its nets was touched. The
+  neighbours' rule therefore did not address the cause and was taken out again. The cause is still open;
+  the likely one is that the router's pin access, run with every routed wire in place, finds the pin's
+  access points covered by existing metal, as the sign-off command's help (topic closing) reports for
+  ECOs on routed blocks, where destroying the wires of the nets named in DRT-1231 and routing again
+  served. The ECO now writes its database before the detailed route, so that such a pin can be examined.
+
+So the routed ECO has not yet given a database, and the sign-off figures of toproute10 are those of its
+routed database before the ECO. Each attempt's detailed route spent about 5 minutes for each tenth of the
+die in its first pass, as long as a full route's first pass, although it had at most 929 nets to route.

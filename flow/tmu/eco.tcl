@@ -172,63 +172,6 @@ foreach net [$block getNets] {
   lappend rerouted $name
 }
 
-# NEIGHBOURS' NETS
-# A new or resized cell can take the access point that a neighbour's routed pin used, and the router
-# then stops on a net that the repair did not touch ([ERROR DRT-1231] at in_key_q[2][4]/SE, toproute10).
-# The signal nets of every cell within 1 um of a new or resized one, in its row and the rows next to it,
-# are therefore routed again too, within their own guides. Clock nets keep their wires.
-set halo_x [ord::microns_to_dbu 1.0]
-set halo_y [ord::microns_to_dbu 0.1]
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    set box [$inst getBBox]
-    lappend changed_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
-      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
-  }
-}
-set neighbour_nets 0
-set neighbour_clock_pins 0
-set rerouted_names [dict create]
-foreach name $rerouted {
-  dict set rerouted_names $name 1
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set near 0
-  foreach area $changed_boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted_names [$net getName]]} {
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK"} {
-      incr neighbour_clock_pins
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    dict set rerouted_names [$net getName] 1
-    lappend rerouted [$net getName]
-    incr neighbour_nets
-  }
-}
-utl::info FLW 974 "ECO: $neighbour_nets nets of neighbouring cells routed again, $neighbour_clock_pins clock pins beside them kept"
 utl::info FLW 973 "ECO: $added cells added, $resized resized, [llength $rerouted] nets to route again"
 if {[llength $clock_nets]} {
   utl::warn FLW 975 "ECO: clock nets touched: $clock_nets"
@@ -236,6 +179,8 @@ if {[llength $clock_nets]} {
 
 # INCREMENTAL ROUTE
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+# The database before the detailed route, to look at any pin that the router cannot reach
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -6,7 +6,7 @@ block caches, a shared 64-entry miss queue to the L1 and ping-pong fill staging.
 yield-approved cell list at 1.06 GHz (0.9434 ns), as four hardened `tmu_pipe` partitions around the top
 level `tmu`, with 34 SRAM macros.
 
-![tmu routed (toproute7 eco4, the last routed database): the top's wiring over the spine, the channel and the four partitions](runs/tmu_route.png)
+![tmu routed (toproute10, before its ECO): the top's wiring over the spine and the channel, and its M6 and M7 wires over the east partitions](runs/tmu_route.png)
 
 The placement of the current flow (toproute9, the same as toproute8) is in `runs/tmu_place.png`: the four
 partitions around the spine, the staging SRAMs at its east end.
@@ -62,11 +62,11 @@ committed RTL, and top-level figures from the runs named.
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
 | Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its routed ECO, with the final partition (toproute7 eco4) | scan-sim |
 | Four-state reset simulation, control outputs known after reset | none unknown | none unknown on the RTL, on the final `tmu_pipe` netlist (route3) and on the top's netlist with four partitions (toproute7 eco4), from an unknown power-up state and four random ones; six miss-queue state flops are proven 0 under reset and deposited | reset-sim |
-| `tmu` full sign-off | SIGNOFF PASS | SIGNOFF FAIL after the routed ECO: slack, electrical and clocks fail, 25 checks pass (IR drop failed only on its two pending rows, since removed) | toproute7 eco4 |
-| `tmu` setup, func, SS | slack 0 | -194.1 ps, 26 of 21,237 endpoints (-172.3 ps before the ECO); port budget -12.1 ps at `scan_out[15]` | toproute7 eco4 |
-| `tmu` hold, func and shift, SS / TT / FF | slack 0 | -42.5 / -43.3 / -42.8 ps at `pt_in[147]` (-30.6 / -28.8 / -26.9 ps before the ECO) | toproute7 eco4 |
-| `tmu` port-register skew | at most 47.2 ps | 66.7 ps (SS), 77 of 1,279 port registers | toproute7 eco4 |
-| `tmu` slew and capacitance | Liberty and SDC limits | 219 pins over slew at SS (worst 0.715 ns), 1 over capacitance (101.7 fF); 310 and 11 before the ECO; every port buffered | toproute7 eco4 |
+| `tmu` full sign-off | SIGNOFF PASS | SIGNOFF FAIL after the routed ECO: slack, electrical and clocks fail, 25 checks pass (IR drop failed only on its two pending rows, since removed) (toproute7 eco4). Timing, routing and antenna only, before the ECO: slack and electrical fail, clocks fails only on a stale pending row, 6 checks pass (toproute10) | toproute7 eco4, toproute10 |
+| `tmu` setup, func, SS / TT / FF | slack 0 | -74.2 ps at `fill_data[32]`, 4 of 21,237 endpoints / +63.7 / +132.5 ps, before the routed ECO; the scan outputs' functional setup is excepted (Specification, Clocks and constraints) | toproute10, `-D variant=base` |
+| `tmu` hold, func and shift, SS / TT / FF | slack 0 | +9.9 / +8.7 / +2.0 ps, before the routed ECO | toproute10, `-D variant=base` |
+| `tmu` port-register skew, SS / TT / FF | at most 47.2 ps | 24.4 / 20.4 / 22.0 ps, none of 1,275 port registers over | toproute10, `-D variant=base` |
+| `tmu` slew and capacitance | Liberty and SDC limits | 56 pins over slew at SS (worst 0.587 ns), 8 at TT, 4 partition inputs over the views' 60 ps at FF; none over capacitance; every port buffered | toproute10, `-D variant=base` |
 | `tmu` static IR drop | at most 2.0% | 1.89% VDD (13.2 mV), 1.90% VSS (13.3 mV), with the ECO's M7 to M9 mesh and the feed points under each bump pad; 5.12% and 5.89% before | toproute7 eco4 |
 | `tmu` power, workload at TT | none | 259.7 mW, each partition counted at the 55.1 mW of its own run | toproute7 eco4 |
 | Flat timing across both levels | slack 0 | after the routed ECO, sign-off's SPEF at both levels and sign-off's port reference: setup -377.3 ps (func SS, fill broadcast into `u_pipe0`), +370.9 ps (shift SS); hold -42.3 ps (SS) and -42.8 ps (FF) at `pt_in[147]`, both modes | flat-sta, toproute7 eco4 |
@@ -84,18 +84,22 @@ Closed: the partition `tmu_pipe` is signed off. Its full `signoff run` on the ro
 PASS (route3), and the bench, coverage, mutants, protocol models and the project's own checks on it pass.
 
 Open: the top `tmu`, and so the design as a whole, is not signed off. Its last full `signoff run`, on the
-routed ECO of toproute7 (eco4), ends in SIGNOFF FAIL on slack, electrical and clocks; each miss stands in
-`signoff/pending` with that run's figure. The top's flow has since been reworked so that each repair is made
-on the parasitics that the next stage keeps (`runs/tmu_route.rst`, "Reworked flow"): the final power grid is
-built at the floorplan, the flow works to sign-off's 320 ps and 92.16 fF from placement on, the tree balances
-the port registers and the partitions' clock pins, the partition's views limit each data input to the
-60 ps that their setup figures assume, and the routed ECO routes only the nets that it changed. No run of the reworked flow has reached a routed
-database yet (toproute8 and toproute9 in the run table), so none of the top's figures above comes from it.
-toproute9 rebuilt both levels from an empty folder: the partition again signed off with route3's figures,
-and the top repeated toproute8 up to global routing (-74.2 ps in the flow's view, 50 slew misses). A slew
-repair behind the global route's hold buffers made it worse (-226.3 ps), because its incremental route
-detoured around the staging SRAMs, and it was withdrawn (`runs/tmu_route.rst`).
-Release 1.0 waits for a clean `make signoff` that passes at both levels.
+routed ECO of toproute7 (eco4), ended in SIGNOFF FAIL on slack, electrical and clocks. The top's flow has
+since been reworked so that each repair is made on the parasitics that the next stage keeps
+(`runs/tmu_route.rst`, "Reworked flow"): the final power grid is built at the floorplan, the flow works to
+sign-off's 320 ps and 92.16 fF from placement on, the tree balances the port registers and the partitions'
+clock pins, the partition's views limit each data input to the 60 ps that their setup figures assume, and the
+routed ECO routes only the nets that it changed. toproute10 is the first routed database of the reworked flow
+(`runs/tmu_route.rst`, "Routed database of the reworked flow"). Sign-off of its timing, routing and antenna
+before the ECO (`runs/excerpts/tmu/toproute10_base_signoff.txt`) passes port-register skew (24.4 ps against
+47.17 ps), hold at every corner in both modes, capacitance, routing, and the sdc, constrained and exceptions
+checks, and misses setup by 74.2 ps at 4 endpoints and slew at 56 pins (SS); those two misses stand in
+`signoff/pending` with that run's figures. Its routed ECO has not yet finished a run: the first attempt
+stopped at the first buffer before a flop that it had marked dont_touch (RSZ-3006), the second at an untouched
+pin without access point (DRT-1231), and the ECO was changed for both; a third attempt met the same pin again,
+and its cause is not yet found. Power, IR drop, DRC, LVS and the project's own scripts have not yet been run
+on toproute10; their figures below are toproute7 eco4's. Release 1.0 waits for a clean `make signoff` that
+passes at both levels.
 
 ### Cell count
 
@@ -111,31 +115,34 @@ and the clock tree to the 38,807 synthesised cells.
 
 ### Open items and known weaknesses
 
-- Top timing and electrical (toproute7 eco4): setup -194.1 ps (func SS) in the fill drain's read path,
-  hold -43.3 ps at the `pt_in` inputs, port-register skew 66.7 ps against 47.17 ps, 219 pins over the slew
-  limit and one over capacitance. That ECO repaired on the base routes and then routed every net again,
-  the clock nets too, so most of its repair did not hold; the reworked flow above answers each cause, and
-  its figures are not yet measured.
+- Top timing and electrical (toproute10, before its routed ECO): setup -74.2 ps (func SS) at 4 endpoints
+  behind hold buffers at the `fill_data` ports, and 56 pins over the slew limit at SS (4 partition inputs
+  over the views' 60 ps at FF). The reworked flow met port-register skew and hold, which toproute7 eco4
+  missed by 19.5 ps and 43.3 ps. Its routed ECO, which repairs on these parasitics, has not yet finished.
 - Flat timing (toproute7 eco4) misses setup by 377.3 ps (func SS) from the drain's `pipe_fill_data[180]`
   register into `u_pipe0`, where one INVx6 drove the fill bit to the partitions with 113.2 fF and the
   partition's first hold buffer switched 881.8 ps later. The top's own timing reads the partition through
   Liberty views whose input constraints are single values, so the views now limit each data input to the
   60 ps slew at which the slow view takes them, and the top's repair keeps the inputs there (Specification,
   Clocks). Hold at the fast view can then be optimistic by up to 22 ps, which flat timing checks.
-- `scan_out[15]` missed its functional output budget by 12.1 ps (toproute7 eco4). Not yet decided between
-  meeting it and timing the scan outputs in shift mode only, where they carry data.
+- The scan outputs are timed for setup in shift mode only, where they carry data; in functional mode they
+  keep their hold check (Specification, Clocks and constraints). `scan_out[15]` had missed its functional
+  budget by 12.1 ps (toproute7 eco4), on a path that crosses the die from `u_pipe3`'s scan pins.
 - The east end of the spine is congested: the staging SRAMs fill 46.8 um of the 51.6 um spine and block M1
-  to M4, so the L1 port signals, the L1 requests and the fill broadcast to the west partitions all cross an
-  SRAM with M6 as their only horizontal layer. Every incremental route there detours, in the global route's
+  to M4, right under the `fill_data` pins of the east partitions (x = 184.3 to 265.0 um against the SRAMs'
+  180.6 to 261.1 um), so the L1 port signals, the L1 requests and the fill broadcast to those 512 pins all
+  cross an SRAM, with M6 as their only horizontal layer. Every incremental route there detours, in the global route's
   own repair and in any ECO. Turning the SRAMs so that their pins face a channel along the spine failed at
   pin access, since their M4 pin stubs can only be reached from the side they are drawn on
   (`runs/tmu_route.rst`). No fix of this cause is in the flow yet.
 - Time: a rebuild from an empty folder takes 107 minutes for the partition (toproute9, 8 threads) and 68
   minutes for the top up to its global route, and the top's detailed route alone took 2 hours 44 minutes on
-  14 threads (toproute7), two thirds of it in the spine west of the staging SRAMs, where the cells stand at
-  64.7% density against the partition's 42.8% (`runs/tmu_droute_time.rst`). Giving M6 its full capacity at
-  global routing did not make the first pass cheaper (18,630 violations in 8.35 CPU hours, toproute9). With the routed ECO and the top's sign-off, a clean `make signoff` takes
-  longer than 6 hours. Widening the channel to its 12 um limit would give the spine about 3 um (to about 61%
+  14 threads (toproute7) and 3 hours 41 minutes with M6 at its full capacity (toproute10). Two thirds of
+  toproute7's first pass went to the spine west of the staging SRAMs, where the cells stand at 64.7%
+  density against the partition's 42.8% (`runs/tmu_droute_time.rst`). The full M6 capacity did not make
+  the first pass cheaper (18,630 violations in 8.35 CPU hours), and the next three passes of toproute10
+  took 1.4 to 1.8 times as long as toproute7's. With the routed ECO and the top's sign-off, a clean
+  `make signoff` takes longer than 6 hours. Widening the channel to its 12 um limit would give the spine about 3 um (to about 61%
   density); it is not done.
 - The top's static IR drop, 1.89% (VDD) and 1.90% (VSS) against its 2.0% share (toproute7 eco4), leaves
   little margin. The supply bumps are the project's assumption (a 50 um array per rail, 16 um pads, each
