@@ -787,6 +787,18 @@ The routed ECO (``make top-eco``) stopped twice before its route was done:
   ECOs on routed blocks, where destroying the wires of the nets named in DRT-1231 and routing again
   served. The ECO now writes its database before the detailed route, so that such a pin can be examined.
 
+The four-state reset simulation (``make reset-sim TOP_VARIANT=base``) passes on the toproute10 netlist with
+the four partitions' route3 netlist, as on toproute7 eco4: from an unknown power-up state it fails, which
+the proof covers; with the six miss-queue state flops that are proven 0 under reset deposited, and from
+four random states, it agrees with the RTL run (``RESET PASS rtl, tmu_pipe, tmu``, 587 s for the top).
+
+Flat timing (``FLAT_TOP_SPEF=build/signoff/tmu_base/parasitics make flat-sta TOP_VARIANT=base``, with
+sign-off's SPEF of both levels) misses only the top's own 74.2 ps at the fill inputs (func SS). Paths into
+the partitions have +53.8 ps at worst (``u_pipe1``, SS), where toproute7 eco4 missed by 377.3 ps from the
+fill broadcast into ``u_pipe0``; hold is +9.9 ps (SS) and +2.0 ps (FF) in both modes. The 208 gated clock
+nets spread by 56.4 ps (SS) at most with hold met, and ``scan_en`` settles at every scan enable 1,357.2 ps
+(SS) after the edge.
+
 So the routed ECO has not yet given a database, and the sign-off figures of toproute10 are those of its
 routed database before the ECO. Each attempt's detailed route spent about 5 minutes for each tenth of the
 die in its first pass, as long as a full route's first pass, although it had at most 929 nets to route.

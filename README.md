@@ -61,7 +61,7 @@ committed RTL, and top-level figures from the runs named.
 | Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.61% top after its routed ECO (toproute7 eco4) | layout report |
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
 | Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its routed ECO, with the final partition (toproute7 eco4) | scan-sim |
-| Four-state reset simulation, control outputs known after reset | none unknown | none unknown on the RTL, on the final `tmu_pipe` netlist (route3) and on the top's netlist with four partitions (toproute7 eco4), from an unknown power-up state and four random ones; six miss-queue state flops are proven 0 under reset and deposited | reset-sim |
+| Four-state reset simulation, control outputs known after reset | none unknown | none unknown on the RTL, on the final `tmu_pipe` netlist (route3) and on the top's netlist with four partitions (toproute7 eco4, and toproute10 before its ECO), from an unknown power-up state and four random ones; six miss-queue state flops are proven 0 under reset and deposited | reset-sim |
 | `tmu` full sign-off | SIGNOFF PASS | SIGNOFF FAIL after the routed ECO: slack, electrical and clocks fail, 25 checks pass (IR drop failed only on its two pending rows, since removed) (toproute7 eco4). Timing, routing and antenna only, before the ECO: slack and electrical fail, clocks fails only on a stale pending row, 6 checks pass (toproute10) | toproute7 eco4, toproute10 |
 | `tmu` setup, func, SS / TT / FF | slack 0 | -74.2 ps at `fill_data[32]`, 4 of 21,237 endpoints / +63.7 / +132.5 ps, before the routed ECO; the scan outputs' functional setup is excepted (Specification, Clocks and constraints) | toproute10, `-D variant=base` |
 | `tmu` hold, func and shift, SS / TT / FF | slack 0 | +9.9 / +8.7 / +2.0 ps, before the routed ECO | toproute10, `-D variant=base` |
@@ -69,9 +69,9 @@ committed RTL, and top-level figures from the runs named.
 | `tmu` slew and capacitance | Liberty and SDC limits | 56 pins over slew at SS (worst 0.587 ns), 8 at TT, 4 partition inputs over the views' 60 ps at FF; none over capacitance; every port buffered | toproute10, `-D variant=base` |
 | `tmu` static IR drop | at most 2.0% | 1.89% VDD (13.2 mV), 1.90% VSS (13.3 mV), with the ECO's M7 to M9 mesh and the feed points under each bump pad; 5.12% and 5.89% before | toproute7 eco4 |
 | `tmu` power, workload at TT | none | 259.7 mW, each partition counted at the 55.1 mW of its own run | toproute7 eco4 |
-| Flat timing across both levels | slack 0 | after the routed ECO, sign-off's SPEF at both levels and sign-off's port reference: setup -377.3 ps (func SS, fill broadcast into `u_pipe0`), +370.9 ps (shift SS); hold -42.3 ps (SS) and -42.8 ps (FF) at `pt_in[147]`, both modes | flat-sta, toproute7 eco4 |
-| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS) and 33.6 ps (FF), hold +12.6 ps (SS) and +3.2 ps (FF), after the routed ECO | flat-sta, toproute7 eco4 |
-| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,340.7 ps (SS), 846.4 ps (FF), after the routed ECO | flat-sta, toproute7 eco4 |
+| Flat timing across both levels | slack 0 | before the routed ECO, sign-off's SPEF at both levels and sign-off's port reference: setup -74.2 ps (func SS, the same 4 input endpoints as the top's sign-off), +386.9 ps (shift SS); paths into the partitions +53.8 ps at worst (`u_pipe1`, SS), against -377.3 ps in toproute7 eco4; hold +9.9 ps (SS) and +2.0 ps (FF), both modes | flat-sta, toproute10 (`TOP_VARIANT=base`) |
+| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS) and 33.6 ps (FF), hold +9.9 ps (SS) and +2.0 ps (FF), before the routed ECO | flat-sta, toproute10 |
+| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,357.2 ps (SS), 825.9 ps (FF), before the routed ECO | flat-sta, toproute10 |
 | DRC and LVS of `tmu` | clean | DRC clean on 129 of the die's 644 windows of 10 um (196,170 markers in 20 rules that stock blocks also break are not judged, against 113,730 before the ECO's mesh); LVS clean (metal and vias traced to every pin, no device extraction in the kit) | toproute7 eco4 |
 
 ## State
@@ -97,8 +97,9 @@ checks, and misses setup by 74.2 ps at 4 endpoints and slew at 56 pins (SS); tho
 `signoff/pending` with that run's figures. Its routed ECO has not yet finished a run: the first attempt
 stopped at the first buffer before a flop that it had marked dont_touch (RSZ-3006), the second at an untouched
 pin without access point (DRT-1231), and the ECO was changed for both; a third attempt met the same pin again,
-and its cause is not yet found. Power, IR drop, DRC, LVS and the project's own scripts have not yet been run
-on toproute10; their figures below are toproute7 eco4's. Release 1.0 waits for a clean `make signoff` that
+and its cause is not yet found. On toproute10 the reset simulation passes and flat timing misses only the same
+74.2 ps at the fill inputs. Power, IR drop, DRC, LVS and the scan shift simulation of the top have not yet
+been run on it; their figures below are toproute7 eco4's. Release 1.0 waits for a clean `make signoff` that
 passes at both levels.
 
 ### Cell count
@@ -119,7 +120,8 @@ and the clock tree to the 38,807 synthesised cells.
   behind hold buffers at the `fill_data` ports, and 56 pins over the slew limit at SS (4 partition inputs
   over the views' 60 ps at FF). The reworked flow met port-register skew and hold, which toproute7 eco4
   missed by 19.5 ps and 43.3 ps. Its routed ECO, which repairs on these parasitics, has not yet finished.
-- Flat timing (toproute7 eco4) misses setup by 377.3 ps (func SS) from the drain's `pipe_fill_data[180]`
+- Flat timing of toproute10, before its ECO, passes every path into and out of the partitions (worst +53.8 ps
+  setup into `u_pipe1`, +2.0 ps hold). Flat timing of toproute7 eco4 missed setup by 377.3 ps (func SS) from the drain's `pipe_fill_data[180]`
   register into `u_pipe0`, where one INVx6 drove the fill bit to the partitions with 113.2 fF and the
   partition's first hold buffer switched 881.8 ps later. The top's own timing reads the partition through
   Liberty views whose input constraints are single values, so the views now limit each data input to the
