@@ -181,7 +181,59 @@ if {[llength $clock_nets]} {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 # The database before the detailed route, to look at any pin that the router cannot reach
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# DETAILED ROUTE, WITH PINS THAT LOST THEIR ACCESS
+# On the routed database the router can stop with DRT-1231 (a pin without access point) at a pin
+# whose cell and net the repair did not touch: u_miss_unit.u_arbiter.in_key_q[2][4]/SE in each of
+# toproute10's ECO attempts, with nothing within 3 um added, resized or moved. The router checks
+# only when its pass ends. Each pin that it names has its net's wires destroyed, and the route runs
+# again, at most four times; a pin named a second time stops the ECO.
+proc eco_pin_net {block pin} {
+  set at [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$at - 1}]]
+  set term_name [string range $pin [expr {$at + 1}] end]
+  foreach candidate [list $inst_name [string map {\\ {}} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      set term [$inst findITerm $term_name]
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        return [$term getNet]
+      }
+    }
+  }
+  utl::error FLW 981 "ECO: no net found for the router's pin $pin"
+}
+
+set named {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  set pins [lmap {match pin} $pins {set pin}]
+  if {![llength $pins] || $attempt >= 4} {
+    utl::error FLW 982 "ECO: detailed route failed in attempt $attempt: $message"
+  }
+  foreach pin $pins {
+    if {[lsearch -exact $named $pin] >= 0} {
+      utl::error FLW 983 "ECO: pin $pin lost its access point again after its net was routed again"
+    }
+    lappend named $pin
+    set net [eco_pin_net $block $pin]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted [$net getName]
+    utl::warn FLW 984 "ECO: attempt $attempt: $pin has no access point; the wires of [$net getName] are destroyed"
+  }
+}
+utl::info FLW 985 "ECO: detailed route in $attempt attempt(s), [llength $named] pins named by DRT-1231: $named"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
