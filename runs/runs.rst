@@ -327,6 +327,17 @@ with each corner's SPEF. Hold is at the fast corner.
      - 0 at the end of the route; the routing check passes
      - 501,373 um, 548,372 vias; port-register skew 24.4 ps (SS); slew misses 56 (SS), 8 (TT), 4 (FF)
      - ``tmu_route.rst``, ``excerpts/tmu/toproute10_base_signoff.txt``
+   * - toproute10 eco
+     - tmu
+     - routed ECO on the toproute10 database, with the net of the pin that the router found without access
+       point (DRT-1231) routed again in a second attempt; full sign-off
+     - +7.3 (func)
+     - 0
+     - +4.7 (fast)
+     - no congestion report from the incremental global route
+     - 0 (router), DRC clean on 129 windows
+     - 47,560 cells, 7,171.6 um2; 35 added, 11 resized, 78 nets routed again; slew misses 2 (SS)
+     - ``tmu_route.rst``, ``excerpts/tmu/toproute10_eco_signoff.txt``
    * - toproute10 ECO
      - tmu
      - routed ECO on the toproute10 database: stopped in repair (RSZ-3006), then twice in detailed route

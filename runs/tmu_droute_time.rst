@@ -266,6 +266,63 @@ route ran without ``pin_access`` and is compared with the flow's global route, w
 without ``pin_access`` at the flow's 0.25 was stopped before it finished, so it gives no usage figures. The
 cause of the ECO's slower passes 1 to 3 and the global route's count of M6 tracks are not found.
 
+Markers of toproute10's passes
+------------------------------
+
+toproute10 wrote the router's markers after every pass (``-drc_report_iter_step 1``, files
+``5_route_drc.rpt-N.rpt`` of the base variant), so its later passes can be placed on the die. Each marker
+is counted in the zone that holds its corner: the spine west of the staging SRAMs (x under 180.6 um), the
+SRAM end (x = 180.6 to 261.1 um), the east strip between the SRAMs and the die's east edge (x over
+261.1 um), all three within the spine (y = 88.81 to 140.42 um), the channel between the partition columns,
+and the area over the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After pass
+     - Markers
+     - Spine west
+     - SRAM end
+     - East strip
+     - Channel, over partitions
+   * - 1
+     - 3,231
+     - 2,287
+     - 81
+     - 803
+     - 15, 45
+   * - 2
+     - 2,714
+     - 1,786
+     - 62
+     - 820
+     - 12, 34
+   * - 3
+     - 334
+     - 70
+     - 0
+     - 264
+     - 0, 0
+   * - 4
+     - 218
+     - 0
+     - 0
+     - 218
+     - 0, 0
+
+From pass 3 on, the route works almost only in the east strip, 14.0 by 51.6 um (721.5 um2): after pass 4
+every marker lies there, and the passes from 4 to the end (24.4 minutes) take 218 markers down to 0 there; most of them are end-of-line keep-outs on
+M4, M3 and M2 and shorts on M2 to M4. The strip holds 3,789 cells with 435.6 um2 of area (60.4%, against
+64.7% in the spine west of the SRAMs), among them 304 port buffers and 1,267 hold buffers, a third of the
+top's 3,903, counted from the placement of toproute10's routed database. Every net that leaves the strip
+westward must cross the staging SRAMs, which block M1 to M4, so the strip's port and hold chains meet the
+horizontal shortage over the SRAMs at its mouth. The large hold buffer count comes from the input hold
+requirements of the east L1 ports. Moving these hold buffers out of the strip, or giving the strip more
+width, addresses the last passes; the first three passes stay in the spine west of the SRAMs, as in
+toproute7. Command: the counts come from the marker files and from an instance list of
+``6_0_routed.odb`` (the eco variant's copy of toproute10's final database) with the cell sizes of the
+platform's LEF; no script for them is committed.
+
 Commands
 --------
 

@@ -6,7 +6,7 @@ block caches, a shared 64-entry miss queue to the L1 and ping-pong fill staging.
 yield-approved cell list at 1.06 GHz (0.9434 ns), as four hardened `tmu_pipe` partitions around the top
 level `tmu`, with 34 SRAM macros.
 
-![tmu routed (toproute10, before its ECO): the top's wiring over the spine and the channel, and its M6 and M7 wires over the east partitions](runs/tmu_route.png)
+![tmu routed (toproute10 eco, after its routed ECO): the top's wiring over the spine and the channel, and its M6 and M7 wires over the east partitions](runs/tmu_route.png)
 
 The placement of the current flow (toproute9, the same as toproute8) is in `runs/tmu_place.png`: the four
 partitions around the spine, the staging SRAMs at its east end.
@@ -39,9 +39,9 @@ committed RTL, and top-level figures from the runs named.
 | Hit throughput, samples per clock | at least 3.99 | 4.0 | bench, run `+case=workload` |
 | Hit latency, cycles | at most 18 | 17 | bench, run `+case=workload` |
 | Bench runs at both levels | all pass | 15 of 15 items, both levels | `make bench` |
-| Line and branch coverage, `tmu` | 90% | 99.3% and 97.9% | signoff coverage |
+| Line and branch coverage, `tmu` | 90% | 99.8% and 98.9% | toproute10 eco, signoff coverage |
 | Line and branch coverage, `tmu_pipe` | 90% | 99.5% and 97.6% | route3 sign-off |
-| Mutants caught, all and control, `tmu` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run signoff/tmu.toml --only lock,design,bench,mutants` |
+| Mutants caught, all and control, `tmu` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | toproute10 eco, signoff mutants |
 | Mutants caught, all and control, `tmu_pipe` | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run signoff/tmu_pipe.toml --only lock,design,bench,mutants` |
 | Protocol models, no lost miss, no duplicate key, order, no deadlock | no error | no error, 7.0 M and 1.2 M states | `make model` |
 | `tmu_pipe` full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (route3); 29 checks, the same slack, area and wire figures, rebuilt from an empty build folder in 107 minutes, with 54.2 mW of workload power | route3, route3 rebuild (`runs/excerpts/tmu_pipe/route3_rebuild_signoff.txt`) |
@@ -57,22 +57,22 @@ committed RTL, and top-level figures from the runs named.
 | Partition outline | follows 52% | 133.45 x 88.81 um | route3 |
 | Die aspect | 1.2:1 | 275.08 x 229.23 um, 1.200 | toproute4 |
 | Channel between partition columns | at most 12 um | 8.05 um | toproute4, layout report |
-| SLVT share of instances | at most 28% | 12.6% partition (route3), 4.9% top after its routed ECO (toproute7 eco4) | cell audit, layout report |
-| Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.61% top after its routed ECO (toproute7 eco4) | layout report |
+| SLVT share of instances | at most 28% | 12.6% partition (route3), 4.8% top after its routed ECO (toproute10 eco) | cell audit, layout report |
+| Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.97% top after its routed ECO, 3,903 buffers (toproute10 eco) | layout report |
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
-| Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its routed ECO, with the final partition (toproute7 eco4) | scan-sim |
-| Four-state reset simulation, control outputs known after reset | none unknown | none unknown on the RTL, on the final `tmu_pipe` netlist (route3) and on the top's netlist with four partitions (toproute7 eco4, and toproute10 before its ECO), from an unknown power-up state and four random ones; six miss-queue state flops are proven 0 under reset and deposited | reset-sim |
-| `tmu` full sign-off | SIGNOFF PASS | SIGNOFF FAIL after the routed ECO: slack, electrical and clocks fail, 25 checks pass (IR drop failed only on its two pending rows, since removed) (toproute7 eco4). Timing, routing and antenna only, before the ECO: slack and electrical fail, clocks fails only on a stale pending row, 6 checks pass (toproute10) | toproute7 eco4, toproute10 |
-| `tmu` setup, func, SS / TT / FF | slack 0 | -74.2 ps at `fill_data[32]`, 4 of 21,237 endpoints / +63.7 / +132.5 ps, before the routed ECO; the scan outputs' functional setup is excepted (Specification, Clocks and constraints) | toproute10, `-D variant=base` |
-| `tmu` hold, func and shift, SS / TT / FF | slack 0 | +9.9 / +8.7 / +2.0 ps, before the routed ECO | toproute10, `-D variant=base` |
-| `tmu` port-register skew, SS / TT / FF | at most 47.2 ps | 24.4 / 20.4 / 22.0 ps, none of 1,275 port registers over | toproute10, `-D variant=base` |
-| `tmu` slew and capacitance | Liberty and SDC limits | 56 pins over slew at SS (worst 0.587 ns), 8 at TT, 4 partition inputs over the views' 60 ps at FF; none over capacitance; every port buffered | toproute10, `-D variant=base` |
-| `tmu` static IR drop | at most 2.0% | 1.89% VDD (13.2 mV), 1.90% VSS (13.3 mV), with the ECO's M7 to M9 mesh and the feed points under each bump pad; 5.12% and 5.89% before | toproute7 eco4 |
-| `tmu` power, workload at TT | none | 259.7 mW, each partition counted at the 55.1 mW of its own run | toproute7 eco4 |
-| Flat timing across both levels | slack 0 | before the routed ECO, sign-off's SPEF at both levels and sign-off's port reference: setup -74.2 ps (func SS, the same 4 input endpoints as the top's sign-off), +386.9 ps (shift SS); paths into the partitions +53.8 ps at worst (`u_pipe1`, SS), against -377.3 ps in toproute7 eco4; hold +9.9 ps (SS) and +2.0 ps (FF), both modes | flat-sta, toproute10 (`TOP_VARIANT=base`) |
-| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS) and 33.6 ps (FF), hold +9.9 ps (SS) and +2.0 ps (FF), before the routed ECO | flat-sta, toproute10 |
-| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,357.2 ps (SS), 825.9 ps (FF), before the routed ECO | flat-sta, toproute10 |
-| DRC and LVS of `tmu` | clean | DRC clean on 129 of the die's 644 windows of 10 um (196,170 markers in 20 rules that stock blocks also break are not judged, against 113,730 before the ECO's mesh); LVS clean (metal and vias traced to every pin, no device extraction in the kit) | toproute7 eco4 |
+| Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its routed ECO, with the final partition, 7,224 shift cycles (toproute10 eco) | scan-sim |
+| Four-state reset simulation, control outputs known after reset | none unknown | none unknown on the RTL, on the final `tmu_pipe` netlist (route3) and on the top's netlist with four partitions (toproute7 eco4, toproute10 before its ECO, and toproute10 eco), from an unknown power-up state and four random ones; six miss-queue state flops are proven 0 under reset and deposited | reset-sim |
+| `tmu` full sign-off | SIGNOFF PASS | SIGNOFF FAIL after the routed ECO: 27 checks pass; electrical is open on its pending row (2 pins over slew at SS); slack failed only on a stale pending row for setup, and record only on the figures of the previous run, and both have since been updated (`runs/excerpts/tmu/toproute10_eco_signoff.txt`) | toproute10 eco |
+| `tmu` setup, func, SS / TT / FF | slack 0 | +7.3 ps at `fill_data[176]` / +135.1 / +182.6 ps after the routed ECO (-74.2 ps at SS before it, toproute10); the scan outputs' functional setup is excepted (Specification, Clocks and constraints) | toproute10 eco |
+| `tmu` hold, func and shift, SS / TT / FF | slack 0 | +9.6 / +8.2 / +4.7 ps | toproute10 eco |
+| `tmu` port-register skew, SS / TT / FF | at most 47.2 ps | 24.6 / 20.3 / 21.8 ps, none of 1,275 port registers over | toproute10 eco |
+| `tmu` slew and capacitance | Liberty and SDC limits | 2 pins over slew at SS, none at TT or FF: `pt_out[54]` at 337.8 ps (320 ps) and `u_pipe3/req_data[8]` at 61.4 ps (the views' 60 ps); 56 at SS before the ECO (toproute10); none over capacitance; every port buffered | toproute10 eco |
+| `tmu` static IR drop | at most 2.0% | 1.86% VDD (13.0 mV), 1.87% VSS (13.1 mV), a margin of 0.13 points, on the grid that the floorplan builds, fed under each bump pad | toproute10 eco |
+| `tmu` power, workload at TT | none | 256.1 mW, each partition counted at the 54.2 mW of its own run | toproute10 eco |
+| Flat timing across both levels | slack 0 | PASS in both modes at SS and FF, with sign-off's SPEF at both levels and sign-off's port reference: setup +7.3 ps (func SS, `fill_data[176]`), +384.9 ps (shift SS); paths into the partitions +52.1 ps at worst (`u_pipe1`, SS), against -377.3 ps in toproute7 eco4; hold +9.6 ps (SS) and +4.7 ps (FF) | flat-sta, toproute10 eco |
+| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS) and 33.6 ps (FF), hold +9.6 ps (SS) and +4.7 ps (FF) | flat-sta, toproute10 eco |
+| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,359.6 ps (SS), 825.4 ps (FF) | flat-sta, toproute10 eco |
+| DRC and LVS of `tmu` | clean | DRC clean on 129 of the die's 644 windows of 10 um (199,219 markers in 20 rules that stock blocks also break are not judged); LVS clean (metal and vias traced to every pin, no device extraction in the kit); router 0 violations | toproute10 eco |
 
 ## State
 
@@ -83,45 +83,50 @@ finding or a failing test, named in its commit.
 Closed: the partition `tmu_pipe` is signed off. Its full `signoff run` on the routed database ends in SIGNOFF
 PASS (route3), and the bench, coverage, mutants, protocol models and the project's own checks on it pass.
 
-Open: the top `tmu`, and so the design as a whole, is not signed off. Its last full `signoff run`, on the
-routed ECO of toproute7 (eco4), ended in SIGNOFF FAIL on slack, electrical and clocks. The top's flow has
-since been reworked so that each repair is made on the parasitics that the next stage keeps
-(`runs/tmu_route.rst`, "Reworked flow"): the final power grid is built at the floorplan, the flow works to
-sign-off's 320 ps and 92.16 fF from placement on, the tree balances the port registers and the partitions'
-clock pins, the partition's views limit each data input to the 60 ps that their setup figures assume, and the
-routed ECO routes only the nets that it changed. toproute10 is the first routed database of the reworked flow
-(`runs/tmu_route.rst`, "Routed database of the reworked flow"). Sign-off of its timing, routing and antenna
-before the ECO (`runs/excerpts/tmu/toproute10_base_signoff.txt`) passes port-register skew (24.4 ps against
-47.17 ps), hold at every corner in both modes, capacitance, routing, and the sdc, constrained and exceptions
-checks, and misses setup by 74.2 ps at 4 endpoints and slew at 56 pins (SS); those two misses stand in
-`signoff/pending` with that run's figures. Its routed ECO has not yet finished a run: the first attempt
-stopped at the first buffer before a flop that it had marked dont_touch (RSZ-3006), the second at an untouched
-pin without access point (DRT-1231), and the ECO was changed for both; a third attempt met the same pin again,
-and its cause is not yet found. On toproute10 the reset simulation passes and flat timing misses only the same
-74.2 ps at the fill inputs. Power, IR drop, DRC, LVS and the scan shift simulation of the top have not yet
-been run on it; their figures below are toproute7 eco4's. Release 1.0 waits for a clean `make signoff` that
-passes at both levels.
+Open: the top `tmu`, and so the design as a whole, is not signed off. Its flow was reworked so that each
+repair is made on the parasitics that the next stage keeps (`runs/tmu_route.rst`, "Reworked flow"): the
+final power grid is built at the floorplan, the flow works to sign-off's 320 ps and 92.16 fF from placement
+on, the tree balances the port registers and the partitions' clock pins, the partition's views limit each
+data input to the 60 ps that their setup figures assume, and the routed ECO routes only the nets that it
+changed, routing again the net of any pin that the router finds without access point. The routed ECO of
+toproute10 (toproute10 eco, `runs/tmu_route.rst`, "Routed ECO of toproute10") gave the top's best database.
+Its full `signoff run` (`runs/excerpts/tmu/toproute10_eco_signoff.txt`) passes 27 checks: setup, hold and
+port-register skew at every corner in both modes, clocks, routing, IR drop, power, DRC, LVS, the bench,
+coverage, mutants and gate-level simulation. It ended in SIGNOFF FAIL because slew misses at 2 pins at SS
+(`pt_out[54]` by 17.8 ps and `u_pipe3/req_data[8]` by 1.4 ps against the views' 60 ps), which stand in
+`signoff/pending`, and because its slack and record checks still held the previous run's pending row and
+figures, which were then updated. The project's own checks pass on that database: flat timing in both modes
+at SS and FF, the scan shift simulation through the top, the four-state reset simulation and both layout
+reports. Release 1.0 waits for a clean `make signoff` that passes at both levels.
 
 ### Cell count
 
 The first plan counted about 118,000 placed cells, about 14,000 of them in the top's own logic. Trial
 synthesis at RTL freeze gave 30,038 a partition and 35,793 in the top (Specification, Main sizes and
 margins), about 169,000 placed in all once repair and the trees come in; nothing was padded or cut to meet
-the first figure. Measured: 4 x 30,743 in the partitions (route3) and 45,630 in the top's own logic
-(toproute7 eco4), 168,602 in all. The top's own logic is about three times the first plan because the
+the first figure. Measured: 4 x 30,743 in the partitions (route3) and 47,560 in the top's own logic
+(toproute10 eco, layout report), 170,532 in all. The top's own logic is about three times the first plan because the
 19-row result FIFO of each pipe (the credit round trip of a 17-cycle hit) and the 64-entry miss queue are
 kept in flip-flops with row clock gates, 9,568 registers in all, and the approved cells have no flip-flop
-with a load enable, so every held bit also takes a multiplexer. The routed count adds 3,440 hold buffers
+with a load enable, so every held bit also takes a multiplexer. The routed count adds 3,903 hold buffers
 and the clock tree to the 38,807 synthesised cells.
 
 ### Open items and known weaknesses
 
-- Top timing and electrical (toproute10, before its routed ECO): setup -74.2 ps (func SS) at 4 endpoints
-  behind hold buffers at the `fill_data` ports, and 56 pins over the slew limit at SS (4 partition inputs
-  over the views' 60 ps at FF). The reworked flow met port-register skew and hold, which toproute7 eco4
-  missed by 19.5 ps and 43.3 ps. Its routed ECO, which repairs on these parasitics, has not yet finished.
-- Flat timing of toproute10, before its ECO, passes every path into and out of the partitions (worst +53.8 ps
-  setup into `u_pipe1`, +2.0 ps hold). Flat timing of toproute7 eco4 missed setup by 377.3 ps (func SS) from the drain's `pipe_fill_data[180]`
+- Top electrical (toproute10 eco): 2 pins over the slew limit at SS. `pt_out[54]` reads 337.8 ps against
+  320 ps at the port, over by the same amount before the ECO (337.4 ps); the ECO's repair left it, while its
+  driver `output1074` reads 254.9 ps at its own output, and why the repair did not take the port is not
+  yet found. `u_pipe3/req_data[8]` reads 61.4 ps against the views' 60 ps (67.3 ps before the ECO) behind the
+  ECO's new buffer `wire18837`, whose routed wire came out longer than the repair's estimate. Swapping
+  `output1074` to the SLVT flavour of the same cell brings `pt_out[54]` to 310.4 ps in OpenSTA on sign-off's
+  SPEF without touching a wire; `wire18837` is already SLVT and needs a larger cell and a route. A second ECO
+  round on the routed ECO has not been run.
+- The routed ECO's detailed route takes about as long as a full route's passes (2 h 15 min for 77 changed
+  nets and one rerouted scan-enable net, toproute10 eco), since its first pass works over the whole die.
+  When it routes again after a DRT-1231 stop in the same session, the router keeps the first attempt's
+  markers (740) to the end of its 64 passes; the route itself is clean by sign-off's routing check.
+- Flat timing of toproute10 eco passes every path into and out of the partitions (worst +52.1 ps setup
+  into `u_pipe1`, +4.7 ps hold). Flat timing of toproute7 eco4 missed setup by 377.3 ps (func SS) from the drain's `pipe_fill_data[180]`
   register into `u_pipe0`, where one INVx6 drove the fill bit to the partitions with 113.2 fF and the
   partition's first hold buffer switched 881.8 ps later. The top's own timing reads the partition through
   Liberty views whose input constraints are single values, so the views now limit each data input to the
@@ -144,10 +149,13 @@ and the clock tree to the 38,807 synthesised cells.
   density against the partition's 42.8% (`runs/tmu_droute_time.rst`). The full M6 capacity did not make
   the first pass cheaper (18,630 violations in 8.35 CPU hours), and the next three passes of toproute10
   took 1.4 to 1.8 times as long as toproute7's. With the routed ECO and the top's sign-off, a clean
-  `make signoff` takes longer than 6 hours. Widening the channel to its 12 um limit would give the spine about 3 um (to about 61%
+  `make signoff` takes longer than 6 hours. The markers of toproute10's passes place the time after the
+  third pass: from then on the router works almost only in the 14 um strip between the staging SRAMs and the
+  east edge, which holds 304 port buffers and 1,267 hold buffers, a third of the top's
+  (`runs/tmu_droute_time.rst`, "Markers of toproute10's passes"). Widening the channel to its 12 um limit would give the spine about 3 um (to about 61%
   density); it is not done.
-- The top's static IR drop, 1.89% (VDD) and 1.90% (VSS) against its 2.0% share (toproute7 eco4), leaves
-  little margin. The supply bumps are the project's assumption (a 50 um array per rail, 16 um pads, each
+- The top's static IR drop, 1.86% (VDD) and 1.87% (VSS) against its 2.0% share (toproute10 eco), leaves
+  0.13 points of margin. The supply bumps are the project's assumption (a 50 um array per rail, 16 um pads, each
   feeding the M9 straps under it).
 - The scan shift simulation checks chain lengths and inversions, not which flops sit on each chain, and has
   no timing.
@@ -161,7 +169,7 @@ and the clock tree to the 38,807 synthesised cells.
   the specification's SRAM powers to the power in their Liberty, so the partition's 41.3 mW of SRAM power is
   pessimistic by about 23 mW.
 - The review finding C4 (replay power) stays open. C5 (`scan_en` settling at the row gates) and C6 (gated
-  clock hold at the top) are closed by flat timing after the routed ECO (toproute7 eco4).
+  clock hold at the top) are met by flat timing after the routed ECO (toproute7 eco4, and again on toproute10 eco).
 - The lookup model checks one set, two probe positions and two queue entries, and the message model has no
   eviction.
 - A hit takes 17 cycles, one more than the plan's 16, and `l1_req_valid` is gated by the synchronised reset
