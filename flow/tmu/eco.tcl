@@ -63,9 +63,93 @@ utl::info FLW 977 "ECO: register masters barred from the repair, [llength $clock
 # Slew and capacitance first, then hold with scan_en free, as in the tree stage, then slew and
 # capacitance again. Setup is repaired with scan_en held at 0, because sign-off holds it constant in
 # both modes.
+#
+# The slew margin is 20%: on the routed ECO of toproute10, with a 10% margin, the repair aimed under 54 ps
+# at u_pipe3/req_data[8] with its new buffer wire18837, and the routed wire gave 61.4 ps against the
+# views' 60 ps.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+
+# OUTPUT PORTS
+# repair_design leaves the slew at an output port alone: the routed ECO of toproute10 left pt_out[54] at
+# 337.8 ps against 320 ps, where the driver output1074 read 254.9 ps at its own pin, and a further
+# repair_design on that database, which did mend u_pipe3/req_data[8], left it again. Each output port
+# whose slew lies within 10% of the limit gets its driver swapped to the SLVT flavour of the same cell,
+# which keeps its pins and wires, and then, while still over, to the next size of the same buffer; on
+# that database this took pt_out[54] to 263.4 ps (BUFx3, SLVT) and pt_out[39] under 288 ps (SLVT).
+proc eco_port_slew_violators {limit} {
+  set_max_transition $limit [all_outputs]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set ports {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]
+        && [get_ports -quiet $name] ne "" && [lsearch -exact $ports $name] < 0} {
+      lappend ports $name
+    }
+  }
+  return $ports
+}
+proc eco_allowed {master} {
+  if {[[ord::get_db] findMaster $master] eq "NULL" || [get_lib_cells -quiet */$master] eq ""} {
+    return 0
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc eco_stronger_master {master} {
+  if {[regsub {_75t_(L|R)$} $master _75t_SL faster] && [eco_allowed $faster]} {
+    return $faster
+  }
+  if {[regexp {^BUFx([0-9]+)(f?)_ASAP7_75t_(\w+)$} $master -> size f flavour]} {
+    foreach next {3 4 5 6 8 10 12} {
+      if {$next <= $size} continue
+      foreach suffix {"" f} {
+        set candidate BUFx${next}${suffix}_ASAP7_75t_$flavour
+        if {[eco_allowed $candidate]} {
+          return $candidate
+        }
+      }
+    }
+  }
+  return ""
+}
+set port_limit [expr {[sta::time_sta_ui 320e-12] * 0.9}]
+set port_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set ports [eco_port_slew_violators $port_limit]
+  if {![llength $ports]} break
+  foreach name $ports {
+    set inst ""
+    foreach term [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+      if {[$term getIoType] eq "OUTPUT"} {
+        set inst [$term getInst]
+      }
+    }
+    if {$inst eq ""} {
+      utl::warn FLW 986 "ECO: output $name over the slew margin has no driving cell"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set stronger [eco_stronger_master $master]
+    if {$stronger eq ""} {
+      utl::warn FLW 987 "ECO: output $name over the slew margin, and $master at [$inst getName] has no stronger twin"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    incr port_swaps
+    utl::info FLW 988 "ECO: output $name: [$inst getName] from $master to $stronger"
+  }
+}
+set_max_transition [sta::time_sta_ui 320e-12] [all_outputs]
+utl::info FLW 989 "ECO: $port_swaps drivers of output ports made stronger"
+
 repair_timing -hold -hold_margin 5 -verbose
 
 # HOLD ENDPOINTS THAT THE REPAIR LEFT
@@ -95,7 +179,7 @@ utl::info FLW 972 "ECO: $mended buffers in front of hold endpoints that repair_t
 # Hold buffers go in at the driver's end of a net, so a small one can be left driving the whole wire
 # (hold18285 drove 41.5 fF at 347 ps on the toproute8 global route). Slew and capacitance are repaired
 # once more behind them.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -verbose

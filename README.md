@@ -97,7 +97,8 @@ coverage, mutants and gate-level simulation. It ended in SIGNOFF FAIL because sl
 `signoff/pending`, and because its slack and record checks still held the previous run's pending row and
 figures, which were then updated. The project's own checks pass on that database: flat timing in both modes
 at SS and FF, the scan shift simulation through the top, the four-state reset simulation and both layout
-reports. Release 1.0 waits for a clean `make signoff` that passes at both levels.
+reports. The ECO script has since been changed for the two slew pins and has not yet run a routed ECO
+(Open items). Release 1.0 waits for a clean `make signoff` that passes at both levels.
 
 ### Cell count
 
@@ -119,8 +120,12 @@ and the clock tree to the 38,807 synthesised cells.
   yet found. `u_pipe3/req_data[8]` reads 61.4 ps against the views' 60 ps (67.3 ps before the ECO) behind the
   ECO's new buffer `wire18837`, whose routed wire came out longer than the repair's estimate. Swapping
   `output1074` to the SLVT flavour of the same cell brings `pt_out[54]` to 310.4 ps in OpenSTA on sign-off's
-  SPEF without touching a wire; `wire18837` is already SLVT and needs a larger cell and a route. A second ECO
-  round on the routed ECO has not been run.
+  SPEF without touching a wire; `wire18837` is already SLVT and needs a larger cell and a route. The ECO
+  script has since been changed for both (`flow/tmu/eco.tcl`): it makes the driver of any output port within
+  10% of the slew limit stronger (tried on the toproute10 eco database without routing: `pt_out[54]` to
+  263.4 ps), and repairs slew with a 20% margin in place of 10%. The committed flow therefore runs this new
+  ECO from toproute10's routed database, and no routed ECO with it has been run yet; toproute10 eco's figures
+  come from the ECO script of the commit before.
 - The routed ECO's detailed route takes about as long as a full route's passes (2 h 15 min for 77 changed
   nets and one rerouted scan-enable net, toproute10 eco), since its first pass works over the whole die.
   When it routes again after a DRT-1231 stop in the same session, the router keeps the first attempt's
