@@ -110,6 +110,32 @@ clock gate's ``when`` condition, and the check reads the Verilog netlist and the
 
 The check's 369 unannotated drivers have no load, and sign-off counts loaded nets only.
 
+toproute10 eco
+--------------
+
+``make handoff TOP_VARIANT=eco`` and ``make handoff-check TOP_VARIANT=eco`` on the routed ECO of toproute10,
+against its full sign-off (``excerpts/tmu/toproute10_eco_signoff.txt``). The views were written one corner
+to a session. The check read the same top database and partition views as sign-off, and ends in FAIL:
+three port items differ by more than its 1.0 ps.
+
+::
+
+   item                   hand-off(ps) sign-off(ps)   diff(ps)  verdict
+   setup/func/SS                   9.5          7.3        2.2  differs
+   output_setup/func/SS           68.9         71.2       -2.2  differs
+   hold/func/SS                    9.6          9.6        0.0  agrees
+   output_hold/func/SS            76.6         78.5       -1.9  differs
+   hold/func/FF                    4.7          4.7        0.0  agrees
+   output_hold/func/FF            35.1         35.3       -0.2  agrees
+   handoff check: FAIL, 3 of 6 items differ from sign-off by more than 1.0 ps
+
+The worst paths end where sign-off's do for setup (``fill_data[176]``) and both register-to-register hold
+items, which agree to 0.0 ps. The port references now agree within 0.1 ps at SS (509.2 ps hand-off, 509.3 ps
+sign-off), so they do not explain the 1.9 to 2.2 ps at the ports, as they did the 0.5 to 0.7 ps of toproute7
+eco4. One difference seen in the setup path is the clock input net: ``clk`` (in) adds 28.2 ps in the
+hand-off check and 24.9 ps in sign-off, with the same 68.3 ps slew, which points at the two extractions of
+that net (the hand-off's own SPEF against sign-off's); this is not confirmed, and the miss stays listed.
+
 Not checked
 -----------
 

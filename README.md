@@ -162,6 +162,9 @@ and the clock tree to the 38,807 synthesised cells.
 - The top's static IR drop, 1.86% (VDD) and 1.87% (VSS) against its 2.0% share (toproute10 eco), leaves
   0.13 points of margin. The supply bumps are the project's assumption (a 50 um array per rail, 16 um pads, each
   feeding the M9 straps under it).
+- The hand-off check (`make handoff-check`) fails on toproute10 eco: three port items differ from sign-off
+  by 1.9 to 2.2 ps against its 1.0 ps, while the register-to-register items agree
+  (`runs/handoff_check.rst`, "toproute10 eco"); the cause is not found.
 - The scan shift simulation checks chain lengths and inversions, not which flops sit on each chain, and has
   no timing.
 - Surviving mutants (`doc/testbench.rst`, Surviving mutants): at the top, the tag banks' read enable (power
