@@ -90,14 +90,16 @@ on, the tree balances the port registers and the partitions' clock pins, the par
 data input to the 60 ps that their setup figures assume, and the routed ECO routes only the nets that it
 changed, routing again the net of any pin that the router finds without access point. The routed ECO of
 toproute10 (toproute10 eco, `runs/tmu_route.rst`, "Routed ECO of toproute10") gave the top's best database.
-Its full `signoff run` (`runs/excerpts/tmu/toproute10_eco_signoff.txt`) passes 27 checks: setup, hold and
-port-register skew at every corner in both modes, clocks, routing, IR drop, power, DRC, LVS, the bench,
-coverage, mutants and gate-level simulation. It ended in SIGNOFF FAIL because slew misses at 2 pins at SS
-(`pt_out[54]` by 17.8 ps and `u_pipe3/req_data[8]` by 1.4 ps against the views' 60 ps), which stand in
-`signoff/pending`, and because its slack and record checks still held the previous run's pending row and
-figures, which were then updated. The project's own checks pass on that database: flat timing in both modes
-at SS and FF, the scan shift simulation through the top, the four-state reset simulation and both layout
-reports. The ECO script has since been changed for the two slew pins and has not yet run a routed ECO
+Its full `signoff run` (`runs/excerpts/tmu/toproute10_eco_signoff.txt`) passes 27 checks, among them
+clocks (port-register skew), routing, IR drop, power, DRC, LVS, the bench, coverage, mutants and gate-level
+simulation, and every setup and hold item at every corner in both modes. It ended in SIGNOFF FAIL because
+slew misses at 2 pins at SS (`pt_out[54]` by 17.8 ps and `u_pipe3/req_data[8]` by 1.4 ps against the views'
+60 ps), which stand in `signoff/pending`, and because its slack and record checks still held the previous
+run's pending row and figures. Once those were updated, `signoff run signoff/tmu.toml -D variant=eco --only
+slack,electrical,record` on the same database passed slack and record and left electrical open on its
+pending row. The project's sign-off scripts pass on that database: flat timing in both modes at SS and FF,
+the scan shift simulation through the top, the four-state reset simulation and both layout reports; the
+hand-off check fails by 1.9 to 2.2 ps at three port items (Open items). The ECO script has since been changed for the two slew pins and has not yet run a routed ECO
 (Open items). Release 1.0 waits for a clean `make signoff` that passes at both levels.
 
 ### Cell count
