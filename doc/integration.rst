@@ -58,8 +58,12 @@ The top's timing models are written from the flow's SDC, which leaves ``scan_en`
 hold the scan paths too, and without a driving cell, because ``write_timing_model`` would fold one into
 every arc. They carry no derate, so the chip's own derates apply to their arcs as to any cell's. Each
 input's setup and hold is a single value, taken at an ideal input edge. ``make handoff-check`` loads the hand-off netlist, SPEF and func SDC with the partition's
-views and compares the worst slack with the last sign-off. In toproute7 eco4 every item agrees within
-0.7 ps (see the run record Hand-off views against sign-off).
+views and compares the worst slack with the last sign-off. The hand-off SDC names one reference register
+for the port budgets at every corner, where sign-off names one at each corner, so a port item's slack can
+move by the difference of the two registers' late (setup) or early (hold) arrival; the check measures that
+difference and judges the rest. On toproute10 eco every item agrees to 0.0 ps once it is taken out, and
+the references themselves moved the port items by up to 2.2 ps (see the run record Hand-off views against
+sign-off, toproute10 eco).
 
 Instantiation
 -------------

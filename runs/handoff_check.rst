@@ -115,8 +115,8 @@ toproute10 eco
 
 ``make handoff TOP_VARIANT=eco`` and ``make handoff-check TOP_VARIANT=eco`` on the routed ECO of toproute10,
 against its full sign-off (``excerpts/tmu/toproute10_eco_signoff.txt``). The views were written one corner
-to a session. The check read the same top database and partition views as sign-off, and ends in FAIL:
-three port items differ by more than its 1.0 ps.
+to a session. The check read the same top database and partition views as sign-off. Its first run, with
+the check of the commit before, ended in FAIL: three port items differ by more than its 1.0 ps.
 
 ::
 
@@ -130,11 +130,76 @@ three port items differ by more than its 1.0 ps.
    handoff check: FAIL, 3 of 6 items differ from sign-off by more than 1.0 ps
 
 The worst paths end where sign-off's do for setup (``fill_data[176]``) and both register-to-register hold
-items, which agree to 0.0 ps. The port references now agree within 0.1 ps at SS (509.2 ps hand-off, 509.3 ps
-sign-off), so they do not explain the 1.9 to 2.2 ps at the ports, as they did the 0.5 to 0.7 ps of toproute7
-eco4. One difference seen in the setup path is the clock input net: ``clk`` (in) adds 28.2 ps in the
-hand-off check and 24.9 ps in sign-off, with the same 68.3 ps slew, which points at the two extractions of
-that net (the hand-off's own SPEF against sign-off's); this is not confirmed, and the miss stays listed.
+items, which agree to 0.0 ps. The first reading of this miss pointed at the clock input net, which adds
+28.2 ps in the hand-off's setup path and 24.9 ps in sign-off's. That compared the launch edge of one report
+with the capture edge of the other: both reports give the same 24.9 ps on the capture edge, and each launch
+edge takes another branch of ``clk`` (28.2 ps to ``delaybuf_79_clk``, 38.1 ps to ``clkbuf_0_clk``). The
+extraction is not the cause either: the hand-off SPEF is the same file as sign-off's SS extraction except
+for its date line.
+
+Cause: the two reference registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from a reference register's clock arrival. Both SDCs pick the register nearest the
+mean arrival, and the mean is taken midway between each register's early and late arrival. The hand-off SDC
+names ``u_miss_unit.u_drain.pipe_fill_data[6]`` (nearest at SS and FF together) and sign-off's SS session
+names ``g_result[1].u_result_fifo.g_row[1].row_q[33]``. Their midpoints agree within 0.1 ps, but a setup path
+takes the register's late arrival and a hold path its early one, and those differ by 2.2 and 1.9 ps. The
+arrivals below were measured in the check's own session (SS and FF loaded, hand-off netlist and SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reference register (ps)
+     - SS early
+     - SS late
+     - FF early
+     - FF late
+   * - Hand-off, ``u_miss_unit.u_drain.pipe_fill_data[6]``
+     - 478.2
+     - 540.1
+     - 277.8
+     - 313.3
+   * - Sign-off SS, ``g_result[1].u_result_fifo.g_row[1].row_q[33]``
+     - 476.3
+     - 542.3
+     - 273.3
+     - 309.6
+   * - Sign-off FF, ``u_passthrough.stage1_q[136]``
+     - 469.9
+     - 531.1
+     - 277.6
+     - 313.3
+
+An input's arrival and an output's required time move with the reference, a setup path at the late
+arrival and a hold path at the early one. The hand-off's late arrival at SS is 2.2 ps earlier than
+sign-off's, so input setup gains 2.2 ps and output setup loses 2.2 ps; its early arrival is 1.9 ps later,
+so output hold loses 1.9 ps; at FF the early arrivals differ by 0.2 ps. These are the three misses and the
+FF item exactly.
+
+Fix of the check
+~~~~~~~~~~~~~~~~
+
+A hand-off SDC can name only one reference register for all corners, so the check cannot make the two
+references the same. ``scripts/handoff_check.tcl`` now measures both registers' early and late arrivals in
+its session, takes the slack that the reference moves out of each port item (by the ports at the worst
+path's ends, each of which must have a delay from a reference register in the hand-off SDC, or the check
+stops), and judges what stays against the same 1.0 ps. The tolerance is unchanged.
+
+Tool lines (``make handoff-check HANDOFF_SIGNOFF=`` the kept copy of toproute10 eco's sign-off, 2 min)::
+
+   item                   hand-off(ps) sign-off(ps)   diff(ps)    ref(ps)   rest(ps)  verdict
+   setup/func/SS                   9.5          7.3        2.2        2.2        0.0  agrees
+   output_setup/func/SS           68.9         71.2       -2.2       -2.2        0.0  agrees
+   hold/func/SS                    9.6          9.6        0.0        0.0        0.0  agrees
+   output_hold/func/SS            76.6         78.5       -1.9       -1.9        0.0  agrees
+   hold/func/FF                    4.7          4.7        0.0        0.0        0.0  agrees
+   output_hold/func/FF            35.1         35.3       -0.2       -0.2       -0.0  agrees
+   handoff check: PASS, every item within 1.0 ps of sign-off once the reference registers' difference is taken out
+
+Every item agrees to 0.0 ps once the references are taken out. The changed check was seen to fail on a bad
+input: a copy of sign-off's report with its setup figure changed from 7.3 to 17.3 ps gave ``rest -10.0``
+and ``FAIL, 1 of 6 items differ``.
 
 Not checked
 -----------

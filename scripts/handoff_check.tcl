@@ -146,18 +146,102 @@ if {$unannotated} {
 }
 puts "every loaded driver has parasitics"
 
+# BUDGET REFERENCE
+# Every port budget counts from one register's clock arrival (-reference_pin). The hand-off SDC names
+# one register, nearest the mean arrival at both corners; sign-off names one at each corner in a session
+# of its own. Two registers whose mean of early and late arrival agree can still differ in the late
+# arrival that a setup path takes, or the early one of a hold path, so a port item's slack moves by the
+# difference of the two registers' arrivals. It is measured here in the same session and taken out; what
+# stays is the views' own difference.
+source /opt/signoff/sdc.tcl
+lassign [::clock_arrival::measure clk] clock_name sinks means
+if {![dict size $means]} {
+  stop "no propagated arrival of clk at any register"
+}
+proc reference_pins {path} {
+  set found [regexp -inline -all {\-reference_pin \[get_pins \{([^\}]+)\}\]} [read_text $path]]
+  return [lsort -unique [lmap {match pin} $found {set pin}]]
+}
+# Ports whose delay counts from a reference register, by direction
+set referenced {input {} output {}}
+foreach {match direction port} [regexp -all -inline \
+    {set_(input|output)_delay [^\n]*-reference_pin \[get_pins \{[^\}]+\}\] \[get_ports \{([^\}]+)\}\]} \
+    [read_text $top/tmu_func.sdc]] {
+  dict set referenced $direction $port 1
+}
+set references [list hand-off [reference_pins $top/tmu_func.sdc]]
+foreach corner {SS FF} {
+  set effective $signoff/timing/func/$corner/effective.sdc
+  if {![file isfile $effective]} {
+    stop "missing $effective"
+  }
+  lappend references "sign-off $corner" [reference_pins $effective]
+}
+# Early (min) and late (max) rising arrival of each reference register, in ps, by corner
+set arrivals {}
+foreach {label pins} $references {
+  if {[llength $pins] != 1} {
+    stop "$label names [llength $pins] reference registers"
+  }
+  set pin [get_pins -quiet [lindex $pins 0]]
+  if {$pin eq ""} {
+    stop "$label reference register [lindex $pins 0] is not in the netlist"
+  }
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set edges [::clock_arrival::edges $vertex rise $side]
+    foreach corner {SS FF} {
+      if {![dict exists $edges [list $clock_name $corner rise]]} {
+        stop "no $side arrival of $clock_name at $label reference [lindex $pins 0] at $corner"
+      }
+      dict set arrivals $label $side $corner [expr {1e12 * [dict get $edges [list $clock_name $corner rise]]}]
+    }
+  }
+}
+puts ""
+puts [format "%-14s %-60s %9s %9s %9s %9s" reference register SS-early SS-late FF-early FF-late]
+puts [format "%-14s %-60s %19s %19s" "mean" "[dict size $sinks] clock pins, mid of early and late" \
+        [format %.1f [expr {1e12 * [dict get $means SS]}]] [format %.1f [expr {1e12 * [dict get $means FF]}]]]
+foreach {label pins} $references {
+  puts [format "%-14s %-60s %9.1f %9.1f %9.1f %9.1f" $label [lindex $pins 0] \
+          [dict get $arrivals $label min SS] [dict get $arrivals $label max SS] \
+          [dict get $arrivals $label min FF] [dict get $arrivals $label max FF]]
+}
+
 # SLACK
-# Output ports apart from the other endpoints, as sign-off lists them
+# Output ports apart from the other endpoints, as sign-off lists them. Each worst path comes with the
+# ports at its ends.
 proc worst {side corner outputs} {
   set options [expr {$outputs ? [list -to [all_outputs]] : {}}]
   set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100 -sort_by_slack {*}$options]
   foreach end $ends {
     if {[[$end pin] is_top_level_port] == $outputs} {
       set start [[[$end path] start_path] pin]
-      return [list [sta::time_sta_ui [$end slack]] "[get_full_name $start] to [get_full_name [$end pin]]"]
+      set in_port [expr {[$start is_top_level_port] ? [get_full_name $start] : ""}]
+      set out_port [expr {$outputs ? [get_full_name [$end pin]] : ""}]
+      return [list [sta::time_sta_ui [$end slack]] "[get_full_name $start] to [get_full_name [$end pin]]" \
+                $in_port $out_port]
     }
   }
   return {}
+}
+
+# The slack that the hand-off's reference register moves against sign-off's: an input's arrival and an
+# output's required time follow the reference, a setup path at its late arrival, a hold path at its early.
+proc reference_shift {side corner in_port out_port} {
+  global arrivals referenced
+  set moved [expr {[dict get $arrivals hand-off $side $corner] - [dict get $arrivals "sign-off $corner" $side $corner]}]
+  set shift 0.0
+  foreach {direction port sign} [list input $in_port -1 output $out_port 1] {
+    if {$port eq ""} {
+      continue
+    }
+    if {![dict exists $referenced $direction $port]} {
+      stop "$port has no delay from a reference register in the hand-off SDC"
+    }
+    set shift [expr {$shift + ($side eq "max" ? $sign : -$sign) * $moved}]
+  }
+  return $shift
 }
 
 set rows {}
@@ -169,59 +253,32 @@ foreach item $items {
   if {![llength $found]} {
     stop "no path for $item"
   }
-  lassign $found slack where
+  lassign $found slack where in_port out_port
   lassign [dict get $signed $item] signed_slack signed_where
   set difference [expr {$slack - $signed_slack}]
-  set verdict [expr {abs($difference) <= $tolerance_ps ? "agrees" : "differs"}]
+  set shift [reference_shift $side $corner $in_port $out_port]
+  set residual [expr {$difference - $shift}]
+  set verdict [expr {abs($residual) <= $tolerance_ps ? "agrees" : "differs"}]
   if {$verdict eq "differs"} {
     incr failed
   }
-  lappend rows [list $item $slack $signed_slack $difference $verdict $where $signed_where]
+  lappend rows [list $item $slack $signed_slack $difference $shift $residual $verdict $where $signed_where]
 }
 
 puts ""
-puts [format "%-22s %12s %12s %10s  %s" item hand-off(ps) sign-off(ps) diff(ps) verdict]
+puts [format "%-22s %12s %12s %10s %10s %10s  %s" item hand-off(ps) sign-off(ps) diff(ps) ref(ps) rest(ps) verdict]
 foreach row $rows {
-  lassign $row item slack signed_slack difference verdict
-  puts [format "%-22s %12.1f %12.1f %10.1f  %s" $item $slack $signed_slack $difference $verdict]
+  lassign $row item slack signed_slack difference shift residual verdict
+  puts [format "%-22s %12.1f %12.1f %10.1f %10.1f %10.1f  %s" $item $slack $signed_slack $difference $shift $residual $verdict]
 }
+puts "ref: the slack that the hand-off's reference register moves against sign-off's; rest = diff - ref"
 puts ""
 foreach row $rows {
-  lassign $row item slack signed_slack difference verdict where signed_where
+  lassign $row item slack signed_slack difference shift residual verdict where signed_where
   puts "$item hand-off: $where"
   if {$where ne $signed_where} {
     puts "$item sign-off: $signed_where"
   }
-}
-
-# BUDGET REFERENCE
-# The hand-off SDC names one register, nearest the mean clock arrival at both corners. Sign-off picks
-# one at each corner, so a port path's slack moves by the difference of their arrivals.
-source /opt/signoff/sdc.tcl
-lassign [::clock_arrival::measure clk] clock_name sinks means
-proc reference_pins {path} {
-  set found [regexp -inline -all {\-reference_pin \[get_pins \{([^\}]+)\}\]} [read_text $path]]
-  return [lsort -unique [lmap {match pin} $found {set pin}]]
-}
-set references [list hand-off [reference_pins $top/tmu_func.sdc]]
-foreach corner {SS FF} {
-  set effective $signoff/timing/func/$corner/effective.sdc
-  if {![file isfile $effective]} {
-    stop "missing $effective"
-  }
-  lappend references "sign-off $corner" [reference_pins $effective]
-}
-puts ""
-puts [format "%-14s %-60s %10s %10s" reference register SS(ps) FF(ps)]
-puts [format "%-14s %-60s %10.1f %10.1f" mean "[dict size $sinks] clock pins" \
-        [expr {1e12 * [dict get $means SS]}] [expr {1e12 * [dict get $means FF]}]]
-foreach {label pins} $references {
-  if {[llength $pins] != 1} {
-    stop "$label names [llength $pins] reference registers"
-  }
-  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pins] vertices] 0] rise 1]
-  puts [format "%-14s %-60s %10.1f %10.1f" $label [lindex $pins 0] \
-          [expr {1e12 * [dict get $arrival clk SS]}] [expr {1e12 * [dict get $arrival clk FF]}]]
 }
 puts ""
 
@@ -231,7 +288,7 @@ foreach {side corner} {max SS min SS min FF} {
 }
 
 if {$failed} {
-  puts "\nhandoff check: FAIL, $failed of [llength $items] items differ from sign-off by more than $tolerance_ps ps"
+  puts "\nhandoff check: FAIL, $failed of [llength $items] items differ from sign-off by more than $tolerance_ps ps once the reference registers' difference is taken out"
   exit 1
 }
-puts "\nhandoff check: PASS, every item within $tolerance_ps ps of sign-off"
+puts "\nhandoff check: PASS, every item within $tolerance_ps ps of sign-off once the reference registers' difference is taken out"
