@@ -99,8 +99,9 @@ run's pending row and figures. Once those were updated, `signoff run signoff/tmu
 slack,electrical,record` on the same database passed slack and record and left electrical open on its
 pending row. The project's sign-off scripts pass on that database: flat timing in both modes at SS and FF,
 the scan shift simulation through the top, the four-state reset simulation and both layout reports; the
-hand-off check passes once the difference of the two SDCs' reference registers is taken out (Open items). The ECO script has since been changed for the two slew pins and has not yet run a routed ECO
-(Open items). Release 1.0 waits for a clean `make signoff` that passes at both levels.
+hand-off check passes once the difference of the two SDCs' reference registers is taken out (Open items). A second routed ECO with the ECO script changed for those two pins (toproute10 eco2, `runs/tmu_route.rst`)
+cleared `pt_out[54]` but left slew over at two partition inputs (`u_pipe3/fill_data[180]` at 153.0 ps, SS), so
+toproute10 eco stays the best database (Open items). Release 1.0 waits for a clean `make signoff` that passes at both levels.
 
 ### Cell count
 
