@@ -75,7 +75,8 @@ reset-sim:
 	python3 scripts/reset_sim.py all --pipe-netlist $(PIPE_ECO_RESULTS)/6_final.v \
 	  --top-netlist $(TOP_FINAL_RESULTS)/6_final.v
 
-# The top's final database is the routed ECO's (TOP_VARIANT = eco) or, with TOP_VARIANT = base, the
+# The top's final database is the second ECO round's (TOP_VARIANT = eco_r2), the first round's (eco) or,
+# with TOP_VARIANT = base, the
 # routed database itself. The sign-off run, the flat timing and the reports below read the same one.
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/tmu/$(TOP_VARIANT)
 
@@ -97,7 +98,7 @@ layout-report:
 signoff-pipe: pipe-views pipe-picture feeds
 	signoff run signoff/tmu_pipe.toml -j 8
 
-signoff-top: top-$(if $(filter eco,$(TOP_VARIANT)),eco,route) top-route-picture
+signoff-top: $(if $(filter base,$(TOP_VARIANT)),top-route,top-$(subst _,-,$(TOP_VARIANT))) top-route-picture
 	signoff run signoff/tmu.toml -D variant=$(TOP_VARIANT) -j 8
 
 signoff:

@@ -1,6 +1,6 @@
 TOP_BUILD   ?= $(CURDIR)/build/tmu
 # The final database is the routed ECO's (eco) or the one before it (base)
-TOP_VARIANT ?= eco
+TOP_VARIANT ?= eco_r2
 # Threads, pinned so that runs repeat: 8 for the stages up to global routing, 14 for the detailed
 # routes of the route and ECO stages, which take most of the top's time and run alone.
 TOP_CORES   := 8
@@ -37,7 +37,7 @@ $(TOP_STAMPS)/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top: $(1) inputs changed"; fi
 endef
 
-.PHONY: FORCE top-synth top-synth-blackbox top-floorplan top-place top-scan top-cts top-grt top-route top-eco-route top-eco \
+.PHONY: FORCE top-synth top-synth-blackbox top-floorplan top-place top-scan top-cts top-grt top-route top-eco-route top-eco top-eco-r2 \
   top-picture top-route-picture
 FORCE:
 
@@ -171,34 +171,48 @@ top-route: $(TOP_RESULTS)/6_final.gds
 # ECO ON THE ROUTED DATABASE
 # Slew, capacitance, hold and setup repair on the routed database's own parasitics at both corners,
 # then an incremental route of the nets that the repair touched (eco.tcl), and the final stages as in
-# the base variant.
+# the base variant. A round takes the final database of the variant before it and the SPEF that its
+# final report extracted (report_final.tcl), so each round repairs on the parasitics of real wires.
+# $(1) variant, $(2) the variant's results folder, $(3) the results folder of the variant before it
+define top_eco_round
+$(eval $(call top_stamp,$(1),$(3)/6_final.odb flow/tmu/eco.tcl flow/tmu/layer_rc.tcl flow/tmu/grt_layers.tcl flow/tmu/config.mk flow/tmu/route.mk))
+
+$(2)/6_1_fill.odb: $(TOP_STAMPS)/$(1).sha
+	rm -f $$@
+	mkdir -p $(2) $(TOP_BUILD)/logs/asap7/tmu/$(1)
+	cp $(3)/6_final.odb $(2)/6_0_routed.odb
+	cp $(3)/6_final.sdc $(2)/6_0_routed.sdc
+	cp $(3)/6_final.sdc $(2)/6_1_fill.sdc
+	cp $(3)/5_route.sdc $(2)/5_route.sdc
+	for corner in slow fast; do cp $(3)/6_final_$$$$corner.spef $(2)/6_0_routed_$$$$corner.spef; done
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(eval $(call top_stamp,$(1)_final,$(2)/6_1_fill.odb $(TOP_FINAL_TCL) flow/tmu/config.mk flow/tmu/route.mk))
+
+$(2)/6_final.gds: $(TOP_STAMPS)/$(1)_final.sha
+	rm -f $$@
+	$(TOP_ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/tmu/report_final.tcl RUN_LOG_NAME_STEM=6_2_report_corners
+	tclsh scripts/cell_audit.tcl $(TOP_CELLS) $(2)/6_final.v | tee $(TOP_BUILD)/logs/asap7/tmu/$(1)/6_3_cell_audit.log
+	$(TOP_ORFS) FLOW_VARIANT=$(1) do-gds
+
+$(2)/6_final.odb $(2)/6_final.sdc $(2)/6_final.v $(2)/5_route.sdc: $(2)/6_final.gds ;
+endef
+
+# First round, on the base route
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/tmu/eco
-TOP_ECO_LOGS = $(TOP_BUILD)/logs/asap7/tmu/eco
-$(eval $(call top_stamp,eco,$(TOP_RESULTS)/6_final.odb flow/tmu/eco.tcl flow/tmu/layer_rc.tcl flow/tmu/grt_layers.tcl flow/tmu/config.mk flow/tmu/route.mk))
-
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.sha
-	rm -f $@
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_routed.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	for corner in slow fast; do cp $(TOP_RESULTS)/6_final_$$corner.spef $(TOP_ECO_RESULTS)/6_0_routed_$$corner.spef; done
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-
-$(eval $(call top_stamp,eco_final,$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_FINAL_TCL) flow/tmu/config.mk flow/tmu/route.mk))
-
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_final.sha
-	rm -f $@
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tmu/report_final.tcl RUN_LOG_NAME_STEM=6_2_report_corners
-	tclsh scripts/cell_audit.tcl $(TOP_CELLS) $(TOP_ECO_RESULTS)/6_final.v | tee $(TOP_ECO_LOGS)/6_3_cell_audit.log
-	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
-
-$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.v: $(TOP_ECO_RESULTS)/6_final.gds ;
-
+$(eval $(call top_eco_round,eco,$(TOP_ECO_RESULTS),$(TOP_RESULTS)))
 top-eco-route: $(TOP_ECO_RESULTS)/6_1_fill.odb
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+# Second round, on the first round's final database. The first round repairs on the base route's
+# parasitics, where a net that it buffers again gets its new wires' parasitics from the global route:
+# on toproute10 (the first round's second run) four partition inputs came out over their 60 ps
+# because the detailed route took those nets around a staging SRAM (u_pipe3/fill_data[180] at 153.0 ps
+# behind the new BUFx2 wire18902). The second round sees those wires.
+TOP_ECO_R2_RESULTS = $(TOP_BUILD)/results/asap7/tmu/eco_r2
+$(eval $(call top_eco_round,eco_r2,$(TOP_ECO_R2_RESULTS),$(TOP_ECO_RESULTS)))
+top-eco-r2: $(TOP_ECO_R2_RESULTS)/6_final.gds
 
 # PICTURES
 # The GUI draws offscreen, and a palette of 32 colours keeps the pictures small.

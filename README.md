@@ -126,9 +126,18 @@ and the clock tree to the 38,807 synthesised cells.
   SPEF without touching a wire; `wire18837` is already SLVT and needs a larger cell and a route. The ECO
   script has since been changed for both (`flow/tmu/eco.tcl`): it makes the driver of any output port within
   10% of the slew limit stronger (tried on the toproute10 eco database without routing: `pt_out[54]` to
-  263.4 ps), and repairs slew with a 20% margin in place of 10%. The committed flow therefore runs this new
-  ECO from toproute10's routed database, and no routed ECO with it has been run yet; toproute10 eco's figures
-  come from the ECO script of the commit before.
+  263.4 ps), and repairs slew with a 20% margin in place of 10%. The routed ECO with that script
+  (toproute10 eco2) cleared `pt_out[54]` and `req_data[8]`, but put four partition inputs over their 60 ps
+  (`u_pipe3/fill_data[180]` at 153.0 ps, SS): the repair split those nets with a BUFx2 at the east side of
+  the staging SRAM, and the detailed route took the new wires about 150 um round it (`runs/tmu_route.rst`,
+  "Cause of the four slew misses"). toproute10 eco's figures come from the ECO script of the commit before.
+- The ECO's repair judges every net that it makes as if it had no wire: its timer has the routed SPEF for
+  the nets that exist when it starts and no estimate for new ones (`EST-0027`, wire-load models, of which
+  the library has none), so each buffer that it adds is sized for its load pins alone. A probe shows a new
+  net in front of `u_pipe3/fill_data[180]` at 0.00 fF of wire. The flow therefore runs the ECO a second time
+  (`make top-eco-r2`, variant `eco_r2`) on the first round's final database and extraction, where those
+  wires are seen; the second round's own new nets are again judged without wire. Giving the repair an
+  estimate for its new nets changes the ECO script and so both rounds; it is not yet done.
 - The routed ECO's detailed route takes about as long as a full route's passes (2 h 15 min for 77 changed
   nets and one rerouted scan-enable net, toproute10 eco), since its first pass works over the whole die.
   When it routes again after a DRT-1231 stop in the same session, the router keeps the first attempt's
@@ -216,7 +225,7 @@ and the clock tree to the 38,807 synthesised cells.
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make cases` | Reference model self-test and the bench cases |
 | `make pipe-route`, `make pipe-eco`, `make pipe-views` | `tmu_pipe` to its routed and repaired GDS, and its views for the top (LEF, Liberty at each corner, netlist, GDS) |
-| `make top-grt`, `make top-route`, `make top-eco` | `tmu` through global routing, detailed routing and its ECO (repair on the routed parasitics, then a route of the touched nets only), on the partition's views |
+| `make top-grt`, `make top-route`, `make top-eco`, `make top-eco-r2` | `tmu` through global routing, detailed routing and its two ECO rounds (repair on the routed parasitics, then a route of the touched nets only; the second round on the first round's extraction), on the partition's views |
 | `make feeds` | The partition's IR feed points from the top's floorplan (`signoff/tmu_pipe_feeds.toml`) |
 | `make bump-sources` | The top's IR feed points under each supply bump, on the floorplan's grid (the generated block in `signoff/tmu.toml`) |
 | `make reset-sim`, `make scan-sim` | Four-state reset simulation of the RTL and the final netlists, scan shift simulation of the final netlists |
