@@ -136,8 +136,9 @@ and the clock tree to the 38,807 synthesised cells.
   the library has none), so each buffer that it adds is sized for its load pins alone. A probe shows a new
   net in front of `u_pipe3/fill_data[180]` at 0.00 fF of wire. The flow therefore runs the ECO a second time
   (`make top-eco-r2`, variant `eco_r2`) on the first round's final database and extraction, where those
-  wires are seen; the second round's own new nets are again judged without wire. Giving the repair an
-  estimate for its new nets changes the ECO script and so both rounds; it is not yet done.
+  wires are seen; the second round's own new nets are again judged without wire. A placement estimate taken
+  before the SPEF is read gives new nets a Steiner wire and keeps the SPEF's wires for the others (probe in
+  `runs/tmu_route.rst`); putting it into the ECO script changes both rounds, and it is not yet done.
 - The routed ECO's detailed route takes about as long as a full route's passes (2 h 15 min for 77 changed
   nets and one rerouted scan-enable net, toproute10 eco), since its first pass works over the whole die.
   When it routes again after a DRT-1231 stop in the same session, the router keeps the first attempt's
