@@ -100,8 +100,11 @@ slack,electrical,record` on the same database passed slack and record and left e
 pending row. The project's sign-off scripts pass on that database: flat timing in both modes at SS and FF,
 the scan shift simulation through the top, the four-state reset simulation and both layout reports; the
 hand-off check passes once the difference of the two SDCs' reference registers is taken out (Open items). A second routed ECO with the ECO script changed for those two pins (toproute10 eco2, `runs/tmu_route.rst`)
-cleared `pt_out[54]` but left slew over at two partition inputs (`u_pipe3/fill_data[180]` at 153.0 ps, SS), so
-toproute10 eco stays the best database (Open items). Release 1.0 waits for a clean `make signoff` that passes at both levels.
+cleared `pt_out[54]` but left slew over at four partition inputs (`u_pipe3/fill_data[180]` at 153.0 ps, SS), so
+toproute10 eco stays the best database (Open items). The flow now runs the ECO a second time on the first
+round's extraction (`make top-eco-r2`); its first run on toproute10 eco2 reached 13 router violations after
+four passes and then stopped on DRT-1231 at another scan-enable pin, and was stopped by hand before its
+retry (`runs/tmu_route.rst`, "toproute10 eco2 r2"), so no second-round database exists yet. Release 1.0 waits for a clean `make signoff` that passes at both levels.
 
 ### Cell count
 
@@ -142,7 +145,11 @@ and the clock tree to the 38,807 synthesised cells.
 - The routed ECO's detailed route takes about as long as a full route's passes (2 h 15 min for 77 changed
   nets and one rerouted scan-enable net, toproute10 eco), since its first pass works over the whole die.
   When it routes again after a DRT-1231 stop in the same session, the router keeps the first attempt's
-  markers (740) to the end of its 64 passes; the route itself is clean by sign-off's routing check.
+  markers (740) to the end of its 64 passes; the route itself is clean by sign-off's routing check. The
+  stop is not tied to the first pass: the second ECO round (toproute10 eco2 r2) hit it in its fifth pass,
+  at the scan enable of another miss-unit flop, after the first four passes had taken 133 minutes (three of
+  them incremental sweeps of the whole die). A schedule of one incremental pass followed by marker-driven
+  passes, and each retry in a fresh session, are the indicated changes; neither is in the flow.
 - Flat timing of toproute10 eco passes every path into and out of the partitions (worst +52.1 ps setup
   into `u_pipe1`, +4.7 ps hold). Flat timing of toproute7 eco4 missed setup by 377.3 ps (func SS) from the drain's `pipe_fill_data[180]`
   register into `u_pipe0`, where one INVx6 drove the fill bit to the partitions with 113.2 fF and the
