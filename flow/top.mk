@@ -175,7 +175,7 @@ top-route: $(TOP_RESULTS)/6_final.gds
 # final report extracted (report_final.tcl), so each round repairs on the parasitics of real wires.
 # $(1) variant, $(2) the variant's results folder, $(3) the results folder of the variant before it
 define top_eco_round
-$(eval $(call top_stamp,$(1),$(3)/6_final.odb flow/tmu/eco.tcl flow/tmu/layer_rc.tcl flow/tmu/grt_layers.tcl flow/tmu/config.mk flow/tmu/route.mk))
+$(eval $(call top_stamp,$(1),$(3)/6_final.odb flow/tmu/eco.tcl flow/tmu/eco_route.tcl flow/tmu/layer_rc.tcl flow/tmu/grt_layers.tcl flow/tmu/config.mk flow/tmu/route.mk))
 
 $(2)/6_1_fill.odb: $(TOP_STAMPS)/$(1).sha
 	rm -f $$@

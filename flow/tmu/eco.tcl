@@ -6,7 +6,16 @@ source $::env(TMU_FLOW)/layer_rc.tcl
 # ROUTED PARASITICS
 # The parasitics come before the constraints, so that the port budgets' reference register is chosen
 # from the routed clock arrivals, as sign-off chooses it.
+#
+# The placement estimate comes first. Without it the repair's timer judges every net that the repair
+# makes by wire-load models, of which the library has none (EST-0027), so a new net has no wire (a
+# probe buffer's net read 0.00 fF), and on toproute10 eco2 the repair split four partition inputs with
+# a BUFx2 whose routed wire then came out about 150 um long. With the estimate taken before the SPEF
+# is read, the nets in the SPEF keep their routed wires (18.78 fF on the probe's net) and each net that
+# the repair makes or changes gets a Steiner estimate on the layers' RC (2.16 fF on the probe's new
+# net); a global-route estimate is refused in this session (EST-0005).
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed_$corner.spef
 }
@@ -64,12 +73,15 @@ utl::info FLW 977 "ECO: register masters barred from the repair, [llength $clock
 # capacitance again. Setup is repaired with scan_en held at 0, because sign-off holds it constant in
 # both modes.
 #
-# The slew margin is 20%: on the routed ECO of toproute10, with a 10% margin, the repair aimed under 54 ps
-# at u_pipe3/req_data[8] with its new buffer wire18837, and the routed wire gave 61.4 ps against the
-# views' 60 ps.
+# The slew margin is 10%. On the routed ECO of toproute10 the repair aimed under 54 ps at
+# u_pipe3/req_data[8] with its new buffer wire18837, judged without wire, and the routed wire gave
+# 61.4 ps against the views' 60 ps; a 20% margin (toproute10 eco2) then split nets that met the limit
+# and put four partition inputs over it. With new nets estimated (above), the 10% margin covers the
+# difference between the estimate and the routed wire, and the second round repairs on the routed
+# wires of the first.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # OUTPUT PORTS
 # repair_design leaves the slew at an output port alone: the routed ECO of toproute10 left pt_out[54] at
@@ -179,7 +191,7 @@ utl::info FLW 972 "ECO: $mended buffers in front of hold endpoints that repair_t
 # Hold buffers go in at the driver's end of a net, so a small one can be left driving the whole wire
 # (hold18285 drove 41.5 fF at 347 ps on the toproute8 global route). Slew and capacitance are repaired
 # once more behind them.
-repair_design -slew_margin 20 -cap_margin 10 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -verbose
@@ -266,58 +278,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_ec
 # The database before the detailed route, to look at any pin that the router cannot reach
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
-# DETAILED ROUTE, WITH PINS THAT LOST THEIR ACCESS
-# On the routed database the router can stop with DRT-1231 (a pin without access point) at a pin
-# whose cell and net the repair did not touch: u_miss_unit.u_arbiter.in_key_q[2][4]/SE in each of
-# toproute10's ECO attempts, with nothing within 3 um added, resized or moved. The router checks
-# only when its pass ends. Each pin that it names has its net's wires destroyed, and the route runs
-# again, at most four times; a pin named a second time stops the ECO.
-proc eco_pin_net {block pin} {
-  set at [string last / $pin]
-  set inst_name [string range $pin 0 [expr {$at - 1}]]
-  set term_name [string range $pin [expr {$at + 1}] end]
-  foreach candidate [list $inst_name [string map {\\ {}} $inst_name]] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} {
-      set term [$inst findITerm $term_name]
-      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-        return [$term getNet]
-      }
-    }
-  }
-  utl::error FLW 981 "ECO: no net found for the router's pin $pin"
+# DETAILED ROUTE
+# Step by step: one incremental pass, then the marker-driven passes (eco_route.tcl). A pass that stops
+# on a pin without an access point (DRT-1231) is recorded, and the schedule goes on.
+source $::env(TMU_FLOW)/eco_route.tcl
+set route [eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc.rpt $rerouted]
+if {[dict get $route violations] != 0} {
+  utl::warn FLW 985 "ECO: [dict get $route violations] router violations left after [dict get $route steps] steps"
 }
-
-set named {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  } message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  set pins [lmap {match pin} $pins {set pin}]
-  if {![llength $pins] || $attempt >= 4} {
-    utl::error FLW 982 "ECO: detailed route failed in attempt $attempt: $message"
-  }
-  foreach pin $pins {
-    if {[lsearch -exact $named $pin] >= 0} {
-      utl::error FLW 983 "ECO: pin $pin lost its access point again after its net was routed again"
-    }
-    lappend named $pin
-    set net [eco_pin_net $block $pin]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    lappend rerouted [$net getName]
-    utl::warn FLW 984 "ECO: attempt $attempt: $pin has no access point; the wires of [$net getName] are destroyed"
-  }
-}
-utl::info FLW 985 "ECO: detailed route in $attempt attempt(s), [llength $named] pins named by DRT-1231: $named"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
