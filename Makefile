@@ -93,17 +93,27 @@ layout-report:
 	  openroad -no_init -no_splash -exit scripts/layout_report.tcl
 
 # SIGN-OFF OF BOTH LEVELS
-# The partition's run stays in build/signoff/tmu_pipe, where the top's run finds its power and verdict.
-# Each level's own checks follow its sign-off whatever the verdict, and make fails at the end if any did.
-signoff-pipe: pipe-views pipe-picture feeds
-	signoff run signoff/tmu_pipe.toml -j 8
+# The partition's views and the top's floorplan come first, since both levels need them. The partition's
+# sign-off (7 jobs) then runs beside the top's build (8 threads up to global routing); its run stays in
+# build/signoff/tmu_pipe, where the top's run finds its power and verdict, and its output is shown once
+# the top's build ends. Each level's own checks follow its sign-off whatever the verdict, and make fails
+# at the end if any did.
+TOP_FINAL_TARGET = $(if $(filter base,$(TOP_VARIANT)),top-route,top-$(subst _,-,$(TOP_VARIANT)))
 
-signoff-top: $(if $(filter base,$(TOP_VARIANT)),top-route,top-$(subst _,-,$(TOP_VARIANT))) top-route-picture
+signoff-pipe: pipe-views pipe-picture feeds
+	signoff run signoff/tmu_pipe.toml -j 7
+
+signoff-top: $(TOP_FINAL_TARGET) top-route-picture
 	signoff run signoff/tmu.toml -D variant=$(TOP_VARIANT) -j 8
 
 signoff:
 	status=0; \
-	$(MAKE) signoff-pipe || status=1; \
+	$(MAKE) pipe-views pipe-picture feeds || status=1; \
+	mkdir -p build/signoff; rm -f build/signoff/tmu_pipe.rc; \
+	{ $(MAKE) signoff-pipe > build/signoff/tmu_pipe.log 2>&1; echo $$? > build/signoff/tmu_pipe.rc; } & \
+	$(MAKE) $(TOP_FINAL_TARGET) top-route-picture || status=1; \
+	wait; cat build/signoff/tmu_pipe.log; \
+	test "$$(cat build/signoff/tmu_pipe.rc 2>/dev/null)" = 0 || { echo "signoff: the partition's sign-off failed"; status=1; }; \
 	$(MAKE) signoff-top || status=1; \
 	for check in reset-sim scan-sim flat-sta layout-report; do $(MAKE) $$check || status=1; done; \
 	exit $$status

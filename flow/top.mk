@@ -29,12 +29,14 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A stage reruns only when the content of its inputs changes, whatever their dates or folders: its
 # stamp holds the hash of the inputs' content and the tool versions, and is rewritten only when that
-# hash moves. $(1) stage, $(2) input files, $(3) settings that count as inputs
+# hash moves. The hash goes first to a file of the shell's own, so that two makes that check the same
+# stamp at once (make signoff runs the partition's sign-off beside the top's build) do not race.
+# $(1) stage, $(2) input files, $(3) settings that count as inputs
 define top_stamp
 $(TOP_STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ openroad -version; yosys -V; echo '$(3)'; sha256sum $(2) | cut -d' ' -f1; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top: $(1) inputs changed"; fi
+	@new=$$@.new.$$$$BASHPID; { openroad -version; yosys -V; echo '$(3)'; sha256sum $(2) | cut -d' ' -f1; } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "top: $(1) inputs changed"; fi
 endef
 
 .PHONY: FORCE top-synth top-synth-blackbox top-floorplan top-place top-scan top-cts top-grt top-route top-eco-route top-eco top-eco-r2 \
