@@ -2,6 +2,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(TMU_FLOW)/layer_rc.tcl
+# The fillers go before the placement estimate below: removed after it, they leave the estimator with
+# nets whose parasitics it holds as invalid, and the repair stops (EST-0104, first try of this script).
+remove_fillers
 
 # ROUTED PARASITICS
 # The parasitics come before the constraints, so that the port budgets' reference register is chosen
@@ -79,7 +82,6 @@ utl::info FLW 977 "ECO: register masters barred from the repair, [llength $clock
 # and put four partition inputs over it. With new nets estimated (above), the 10% margin covers the
 # difference between the estimate and the routed wire, and the second round repairs on the routed
 # wires of the first.
-remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
