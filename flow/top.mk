@@ -175,9 +175,12 @@ top-route: $(TOP_RESULTS)/6_final.gds
 # then an incremental route of the nets that the repair touched (eco.tcl), and the final stages as in
 # the base variant. A round takes the final database of the variant before it and the SPEF that its
 # final report extracted (report_final.tcl), so each round repairs on the parasitics of real wires.
-# $(1) variant, $(2) the variant's results folder, $(3) the results folder of the variant before it
+# $(1) variant, $(2) the variant's results folder, $(3) the results folder of the variant before it.
+# TOP_ORFS is written $$(TOP_ORFS) here, so that it expands when the recipe runs: expanded by the call,
+# its $$(tr ...) became a make function and the approved cell list reached the ECO empty, which left the
+# platform's own list in force (toproute10 eco2 r2 and the first tries of toproute11 eco).
 define top_eco_round
-$(eval $(call top_stamp,$(1),$(3)/6_final.odb flow/tmu/eco.tcl flow/tmu/eco_route.tcl flow/tmu/layer_rc.tcl flow/tmu/grt_layers.tcl flow/tmu/config.mk flow/tmu/route.mk))
+$(eval $(call top_stamp,$(1),$(3)/6_final.odb flow/tmu/eco.tcl flow/tmu/eco_route.tcl flow/tmu/eco_route_run.tcl flow/tmu/layer_rc.tcl flow/tmu/grt_layers.tcl flow/tmu/config.mk flow/tmu/route.mk))
 
 $(2)/6_1_fill.odb: $(TOP_STAMPS)/$(1).sha
 	rm -f $$@
@@ -187,16 +190,23 @@ $(2)/6_1_fill.odb: $(TOP_STAMPS)/$(1).sha
 	cp $(3)/6_final.sdc $(2)/6_1_fill.sdc
 	cp $(3)/5_route.sdc $(2)/5_route.sdc
 	for corner in slow fast; do cp $(3)/6_final_$$$$corner.spef $(2)/6_0_routed_$$$$corner.spef; done
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(2)/6_0_eco_placed.odb $(2)/6_0_eco_route_in.odb
+	for attempt in 1 2 3 4; do \
+	  if $$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco_route_run.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route_$$$$attempt; then break; fi; \
+	  grep -q "FLW-0968" $(TOP_BUILD)/logs/asap7/tmu/$(1)/6_0_eco_route_$$$$attempt.log && test $$$$attempt -lt 4 || exit 1; \
+	done
+	test -f $$@
 
 $(eval $(call top_stamp,$(1)_final,$(2)/6_1_fill.odb $(TOP_FINAL_TCL) flow/tmu/config.mk flow/tmu/route.mk))
 
 $(2)/6_final.gds: $(TOP_STAMPS)/$(1)_final.sha
 	rm -f $$@
-	$(TOP_ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report
-	$(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/tmu/report_final.tcl RUN_LOG_NAME_STEM=6_2_report_corners
+	$$(TOP_ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report
+	$$(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/tmu/report_final.tcl RUN_LOG_NAME_STEM=6_2_report_corners
 	tclsh scripts/cell_audit.tcl $(TOP_CELLS) $(2)/6_final.v | tee $(TOP_BUILD)/logs/asap7/tmu/$(1)/6_3_cell_audit.log
-	$(TOP_ORFS) FLOW_VARIANT=$(1) do-gds
+	$$(TOP_ORFS) FLOW_VARIANT=$(1) do-gds
 
 $(2)/6_final.odb $(2)/6_final.sdc $(2)/6_final.v $(2)/5_route.sdc: $(2)/6_final.gds ;
 endef

@@ -277,20 +277,11 @@ if {[llength $clock_nets]} {
 
 # INCREMENTAL ROUTE
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
-# The database before the detailed route, to look at any pin that the router cannot reach
+# The database and the nets to route, for the detailed route in a session of its own
+# (eco_route_run.tcl), which the round's make recipe starts again after a DRT-1231 stop.
+set channel [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
+puts $channel [join $rerouted \n]
+close $channel
+file delete -force $::env(RESULTS_DIR)/6_0_eco_named_pins.txt
+utl::info FLW 976 "ECO: [expr {[clock seconds] - $start}] s for the repair and the incremental global route"
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-
-# DETAILED ROUTE
-# Step by step: one incremental pass, then the marker-driven passes (eco_route.tcl). A pass that stops
-# on a pin without an access point (DRT-1231) is recorded, and the schedule goes on.
-source $::env(TMU_FLOW)/eco_route.tcl
-set route [eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc.rpt $rerouted]
-if {[dict get $route violations] != 0} {
-  utl::warn FLW 985 "ECO: [dict get $route violations] router violations left after [dict get $route steps] steps"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-utl::info FLW 976 "ECO: [expr {[clock seconds] - $start}] s from repair to fill"
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -14,10 +14,12 @@
 #
 # A pin without an access point in a worker's box (DRT-1231) stops a pass where the router builds that
 # worker. In the stock schedule such a stop ended the whole route (toproute10 eco, toproute10 eco2,
-# toproute10 eco2 r2, each at a miss-unit scan enable that the ECO had not touched). Here the step
-# that stopped is recorded and the schedule goes on with the next step, whose workers are cut at other
-# offsets; a stop in the incremental pass repeats that pass once at another offset, since its unrouted
-# nets must be routed. Every net that the ECO destroyed is checked for wires at the end.
+# toproute10 eco2 r2, each at a miss-unit scan enable that the ECO had not touched). Running the pass
+# again in the same session is no way out: on toproute11 eco the incremental pass stopped on DRT-1231
+# and its repeat at another offset crashed the router (an assertion in
+# FlexDR::initDR_mergeBoundaryPin). So a stop ends this session: the caller destroys the wires of the
+# named pins' nets, writes the database and routes again in a fresh session (eco_route_run.tcl and
+# the make recipe of the round). Every net that the ECO destroyed is checked for wires at the end.
 
 # Passes of FlexDR's strategy (the router's defaults: route shape cost 8, marker cost 32): size,
 # offset, maze iterations, DRC cost, marker cost, fixed shape cost, marker decay, rip-up mode, follow
@@ -94,20 +96,18 @@ proc eco_route_mode {name} {
 }
 
 # Runs the schedule. drc_report: the router's violation report. nets: the nets whose wires the ECO
-# destroyed, each of which must have wires at the end. Returns a dict of the figures for the record.
+# destroyed, each of which must have wires at the end. Returns a dict of the figures for the record;
+# its key pins names the pins of a DRT-1231 stop, after which the router's results are not written.
 proc eco_detailed_route {drc_report nets} {
   set block [ord::get_db_block]
   set start [clock seconds]
   detailed_route -single_step_dr -output_drc $drc_report -verbose 1
   utl::info FLW 960 "ECO route: pin access and track assignment in [expr {[clock seconds] - $start}] s"
 
-  set steps [eco_route_schedule]
-  set stops {}
-  set incremental_retries 0
   set step_count 0
   set violations -1
-  for {set index 0} {$index < [llength $steps]} {incr index} {
-    lassign [lindex $steps $index] size offset maze drc_cost marker_cost fixed_cost decay mode guides
+  foreach step [eco_route_schedule] {
+    lassign $step size offset maze drc_cost marker_cost fixed_cost decay mode guides
     set begin [clock seconds]
     utl::teeStringBegin
     set failed [catch {
@@ -121,21 +121,10 @@ proc eco_detailed_route {drc_report nets} {
       if {![llength $pins]} {
         utl::error FLW 961 "ECO route: step $step_count ($mode, offset $offset) failed: $message"
       }
-      lappend stops [list $step_count $mode $offset $pins]
-      utl::warn FLW 962 "ECO route: step $step_count ($mode, offset $offset) stopped on DRT-1231 at $pins"
-      if {[llength $stops] > 6} {
-        utl::error FLW 963 "ECO route: more than six steps stopped on DRT-1231: $stops"
-      }
-      if {$mode eq "INCR"} {
-        # The nets that this pass had not reached are still unrouted: the pass runs again once, with
-        # its workers cut at another offset.
-        if {$incremental_retries >= 1} {
-          utl::error FLW 964 "ECO route: the incremental pass stopped twice on DRT-1231: $stops"
-        }
-        incr incremental_retries
-        set steps [linsert $steps [expr {$index + 1}] [list 7 -3 3 $size 0 $fixed_cost $decay INCR true]]
-      }
-      continue
+      utl::warn FLW 962 "ECO route: step $step_count ($mode, offset $offset) stopped on DRT-1231 at $pins,\
+        [expr {[clock seconds] - $start}] s in"
+      return [dict create steps $step_count violations -1 pins [lsort -unique $pins] \
+        seconds [expr {[clock seconds] - $start}]]
     }
     set violations [drt::detailed_route_num_drvs]
     utl::info FLW 965 "ECO route: step $step_count ($mode, size $size, offset $offset): $violations violations,\
@@ -161,7 +150,23 @@ proc eco_detailed_route {drc_report nets} {
   if {[llength $unrouted]} {
     utl::error FLW 966 "ECO route: [llength $unrouted] nets routed again came out without wires: [lrange $unrouted 0 19]"
   }
-  utl::info FLW 967 "ECO route: $step_count steps, $violations violations left, [llength $stops] steps stopped on DRT-1231\
-    ($stops), [expr {[clock seconds] - $start}] s"
-  return [dict create steps $step_count violations $violations stops $stops seconds [expr {[clock seconds] - $start}]]
+  utl::info FLW 967 "ECO route: $step_count steps, $violations violations left, [expr {[clock seconds] - $start}] s"
+  return [dict create steps $step_count violations $violations pins {} seconds [expr {[clock seconds] - $start}]]
+}
+
+# The net of a pin as the router names it (instance names escaped)
+proc eco_pin_net {block pin} {
+  set at [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$at - 1}]]
+  set term_name [string range $pin [expr {$at + 1}] end]
+  foreach candidate [list $inst_name [string map {\\ {}} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      set term [$inst findITerm $term_name]
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        return [$term getNet]
+      }
+    }
+  }
+  utl::error FLW 957 "ECO: no net found for the router's pin $pin"
 }
