@@ -1,6 +1,8 @@
 TOP_BUILD   ?= $(CURDIR)/build/tmu
-# The final database is the routed ECO's (eco) or the one before it (base)
-TOP_VARIANT ?= eco_r2
+# The final database is the routed ECO's first round (eco), its second round (eco_r2) or the routed
+# database before it (base). The default is the first round: the second stops in its repair on
+# toproute11 eco (RSZ-0074, runs/tmu_route.rst, "Routed ECO of toproute11").
+TOP_VARIANT ?= eco
 # Threads, pinned so that runs repeat: 8 for the stages up to global routing, 14 for the detailed
 # routes of the route and ECO stages, which take most of the top's time and run alone.
 TOP_CORES   := 8

@@ -350,6 +350,53 @@ with each corner's SPEF. Hold is at the fast corner.
      - not finished
      - 35 cells added, 11 resized; 77 changed nets, 929 with the neighbours' nets
      - ``tmu_route.rst``
+   * - toproute10 eco2
+     - tmu
+     - second routed ECO of toproute10, with the output-port drivers made stronger and a 20% slew margin;
+       full sign-off: SIGNOFF OPEN on electrical, 29 checks pass
+     - +5.5 (func SS, ``fill_data[176]``), +137.1 (TT), +195.1 (FF)
+     - 0
+     - +4.7 (FF)
+     - no congestion report from the incremental global route
+     - 0 (router)
+     - 47,634 cells; slew over at 4 partition inputs (SS), ``u_pipe3/fill_data[180]`` at 153.0 ps
+     - ``tmu_route.rst``
+   * - toproute10 eco2 r2
+     - tmu
+     - second ECO round on toproute10 eco2 (``make top-eco-r2``): 16 cells added, 1 resized; stopped by
+       hand after DRT-1231 in its fifth pass; ran with the platform's list of cells not to use (the
+       macro's expansion, found in toproute11 eco)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 13 after four passes, not finished
+     - 32 nets to route again
+     - ``tmu_route.rst``
+   * - toproute11
+     - tmu_pipe, tmu
+     - both levels rebuilt from an empty build folder on a new machine at a3f9852: partition to its views
+       (48 min) and sign-off (SIGNOFF PASS, 29 checks), the top through its detailed route (73 min on 14
+       threads), fill, final report, GDS
+     - partition +25.9 (func SS); top -80.6 (SS, the route's own report), as route3 and toproute10
+     - top -213.8
+     - partition +8.6 (FF); top +2.0 (fast, own report)
+     - 11 extra rounds, none left
+     - 0 (router), the passes of toproute10
+     - 13.1 CPU h for the top's route against 39.6 on the earlier machine
+     - ``tmu_route.rst``
+   * - toproute11 eco
+     - tmu
+     - first round of the routed ECO with the placement estimate, the step-by-step route and a fresh
+       route session after DRT-1231 (one restart); full sign-off: SIGNOFF FAIL on one port path (slack,
+       electrical), 27 checks pass; the second round stopped in its repair (RSZ-0074)
+     - -20.7 (func SS, ``fill_data[32]``), +89.3 (TT), +150.1 (FF)
+     - -20.7, 1 endpoint
+     - +5.2 (FF), both modes
+     - no congestion report from the incremental global route
+     - 0 (router), DRC clean on 129 windows
+     - 47,559 cells, 7,173.6 um2; 36 added, 7 resized, 78 nets routed again; slew over at 1 pin (SS)
+     - ``tmu_route.rst``, ``excerpts/tmu/toproute11_eco_signoff.txt``
    * - toproute7 trial ECOs
      - tmu
      - incremental ECO on the toproute7 routed database, stopped in global and in detailed routing

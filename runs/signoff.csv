@@ -1,19 +1,19 @@
 name,figure,value
 tmu,bench_hit_latency_cycles,17
 tmu,bench_hit_samples_per_clock,4
-tmu,cell_area_um2,7171.64
+tmu,cell_area_um2,7173.62
 tmu,core_area_um2,63055.7
 tmu,die_area_um2,63055.7
 tmu,excepted_endpoints,28
 tmu,exceptions,5
-tmu,hold_slack_ns,0.004707
+tmu,hold_slack_ns,0.005179
 tmu,max_delays_ns,0.9434
 tmu,period_ns,0.9434
-tmu,power_mw,256.097
-tmu,setup_slack_ns,0.007288
+tmu,power_mw,256.098
+tmu,setup_slack_ns,-0.020713
 tmu,synth_cells,38807
 tmu,timed_endpoints,43528
-tmu,wire_length_um,500623
+tmu,wire_length_um,500618
 tmu_pipe,bench_hit_latency_cycles,17
 tmu_pipe,bench_hit_samples_per_clock,4
 tmu_pipe,cell_area_um2,4264.77

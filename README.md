@@ -6,7 +6,7 @@ block caches, a shared 64-entry miss queue to the L1 and ping-pong fill staging.
 yield-approved cell list at 1.06 GHz (0.9434 ns), as four hardened `tmu_pipe` partitions around the top
 level `tmu`, with 34 SRAM macros.
 
-![tmu routed (toproute10 eco, after its routed ECO): the top's wiring over the spine and the channel, and its M6 and M7 wires over the east partitions](runs/tmu_route.png)
+![tmu routed (toproute11 eco, after its routed ECO): the top's wiring over the spine and the channel, and its M6 and M7 wires over the east partitions](runs/tmu_route.png)
 
 The placement of the current flow (toproute9, the same as toproute8) is in `runs/tmu_place.png`: the four
 partitions around the spine, the staging SRAMs at its east end.
@@ -39,12 +39,12 @@ committed RTL, and top-level figures from the runs named.
 | Hit throughput, samples per clock | at least 3.99 | 4.0 | bench, run `+case=workload` |
 | Hit latency, cycles | at most 18 | 17 | bench, run `+case=workload` |
 | Bench runs at both levels | all pass | 15 of 15 items, both levels | `make bench` |
-| Line and branch coverage, `tmu` | 90% | 99.8% and 98.9% | toproute10 eco, signoff coverage |
+| Line and branch coverage, `tmu` | 90% | 99.8% and 98.9% | toproute11 eco, signoff coverage |
 | Line and branch coverage, `tmu_pipe` | 90% | 99.5% and 97.6% | route3 sign-off |
-| Mutants caught, all and control, `tmu` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | toproute10 eco, signoff mutants |
+| Mutants caught, all and control, `tmu` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | toproute11 eco, signoff mutants |
 | Mutants caught, all and control, `tmu_pipe` | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run signoff/tmu_pipe.toml --only lock,design,bench,mutants` |
 | Protocol models, no lost miss, no duplicate key, order, no deadlock | no error | no error, 7.0 M and 1.2 M states | `make model` |
-| `tmu_pipe` full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (route3); 29 checks, the same slack, area and wire figures, rebuilt from an empty build folder in 107 minutes, with 54.2 mW of workload power | route3, route3 rebuild (`runs/excerpts/tmu_pipe/route3_rebuild_signoff.txt`) |
+| `tmu_pipe` full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (route3); 29 checks, the same slack, area and wire figures, rebuilt from an empty build folder in 107 minutes, with 54.2 mW of workload power, and again on a new machine in 48 minutes (sign-off 7.5 minutes, 29 checks) | route3, route3 rebuild (`runs/excerpts/tmu_pipe/route3_rebuild_signoff.txt`), toproute11 |
 | `tmu_pipe` setup, func, SS / TT / FF | slack 0 | +25.9 / +141.7 / +189.9 ps | route3 |
 | `tmu_pipe` hold, func and shift, SS / TT / FF | slack 0 | +29.1 / +16.8 / +8.6 ps | route3 |
 | `tmu_pipe` port-register skew | at most 47.2 ps | 17.6 ps | route3 |
@@ -57,22 +57,22 @@ committed RTL, and top-level figures from the runs named.
 | Partition outline | follows 52% | 133.45 x 88.81 um | route3 |
 | Die aspect | 1.2:1 | 275.08 x 229.23 um, 1.200 | toproute4 |
 | Channel between partition columns | at most 12 um | 8.05 um | toproute4, layout report |
-| SLVT share of instances | at most 28% | 12.6% partition (route3), 4.8% top after its routed ECO (toproute10 eco) | cell audit, layout report |
-| Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.97% top after its routed ECO, 3,903 buffers (toproute10 eco) | layout report |
+| SLVT share of instances | at most 28% | 12.6% partition (route3), 4.8% top after its routed ECO (toproute11 eco) | cell audit, layout report |
+| Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.96% top after its routed ECO, 3,901 buffers (toproute11 eco) | layout report |
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
-| Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its routed ECO, with the final partition, 7,224 shift cycles (toproute10 eco) | scan-sim |
-| Four-state reset simulation, control outputs known after reset | none unknown | none unknown on the RTL, on the final `tmu_pipe` netlist (route3) and on the top's netlist with four partitions (toproute7 eco4, toproute10 before its ECO, and toproute10 eco), from an unknown power-up state and four random ones; six miss-queue state flops are proven 0 under reset and deposited | reset-sim |
-| `tmu` full sign-off | SIGNOFF PASS | SIGNOFF FAIL after the routed ECO: 27 checks pass; electrical is open on its pending row (2 pins over slew at SS); slack failed only on a stale pending row for setup, and record only on the figures of the previous run, and both have since been updated (`runs/excerpts/tmu/toproute10_eco_signoff.txt`) | toproute10 eco |
-| `tmu` setup, func, SS / TT / FF | slack 0 | +7.3 ps at `fill_data[176]` / +135.1 / +182.6 ps after the routed ECO (-74.2 ps at SS before it, toproute10); the scan outputs' functional setup is excepted (Specification, Clocks and constraints) | toproute10 eco |
-| `tmu` hold, func and shift, SS / TT / FF | slack 0 | +9.6 / +8.2 / +4.7 ps | toproute10 eco |
-| `tmu` port-register skew, SS / TT / FF | at most 47.2 ps | 24.6 / 20.3 / 21.8 ps, none of 1,275 port registers over | toproute10 eco |
-| `tmu` slew and capacitance | Liberty and SDC limits | 2 pins over slew at SS, none at TT or FF: `pt_out[54]` at 337.8 ps (320 ps) and `u_pipe3/req_data[8]` at 61.4 ps (the views' 60 ps); 56 at SS before the ECO (toproute10); none over capacitance; every port buffered | toproute10 eco |
-| `tmu` static IR drop | at most 2.0% | 1.86% VDD (13.0 mV), 1.87% VSS (13.1 mV), a margin of 0.13 points, on the grid that the floorplan builds, fed under each bump pad | toproute10 eco |
-| `tmu` power, workload at TT | none | 256.1 mW, each partition counted at the 54.2 mW of its own run | toproute10 eco |
-| Flat timing across both levels | slack 0 | PASS in both modes at SS and FF, with sign-off's SPEF at both levels and sign-off's port reference: setup +7.3 ps (func SS, `fill_data[176]`), +384.9 ps (shift SS); paths into the partitions +52.1 ps at worst (`u_pipe1`, SS), against -377.3 ps in toproute7 eco4; hold +9.6 ps (SS) and +4.7 ps (FF) | flat-sta, toproute10 eco |
-| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS) and 33.6 ps (FF), hold +9.6 ps (SS) and +4.7 ps (FF) | flat-sta, toproute10 eco |
-| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,359.6 ps (SS), 825.4 ps (FF) | flat-sta, toproute10 eco |
-| DRC and LVS of `tmu` | clean | DRC clean on 129 of the die's 644 windows of 10 um (199,219 markers in 20 rules that stock blocks also break are not judged); LVS clean (metal and vias traced to every pin, no device extraction in the kit); router 0 violations | toproute10 eco |
+| Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its routed ECO, with the final partition, 7,224 shift cycles (toproute10 eco, toproute11 eco) | scan-sim |
+| Four-state reset simulation, control outputs known after reset | none unknown | none unknown on the RTL, on the final `tmu_pipe` netlist (route3) and on the top's netlist with four partitions (toproute7 eco4, toproute10 before its ECO, toproute10 eco and toproute11 eco), from an unknown power-up state and four random ones; six miss-queue state flops are proven 0 under reset and deposited | reset-sim |
+| `tmu` full sign-off | SIGNOFF PASS | SIGNOFF FAIL after the routed ECO: 27 checks pass; slack fails at one endpoint (func SS), electrical is open on its pending row (1 pin over slew at SS), and record failed only on the previous run's figures, which have since been updated; with a pending row for the setup miss, `--only slack,electrical,record` leaves slack and electrical open and record passing (`runs/excerpts/tmu/toproute11_eco_signoff.txt`). toproute10 eco had passed slack with 2 pins over slew | toproute11 eco |
+| `tmu` setup, func, SS / TT / FF | slack 0 | -20.7 ps at `fill_data[32]` / +89.3 / +150.1 ps after the routed ECO (-80.6 ps at SS in the route's own report before it); +7.3 / +135.1 / +182.6 ps in toproute10 eco; the scan outputs' functional setup is excepted (Specification, Clocks and constraints) | toproute11 eco |
+| `tmu` hold, func and shift, SS / TT / FF | slack 0 | +10.2 / +8.9 / +5.2 ps | toproute11 eco |
+| `tmu` port-register skew | at most 47.2 ps | 24.2 ps, the clocks check passing at SS, TT and FF (24.6 / 20.3 / 21.8 ps in toproute10 eco) | toproute11 eco |
+| `tmu` slew and capacitance | Liberty and SDC limits | 1 pin over slew at SS, none at TT or FF: `input189/A`, the port buffer of `fill_data[32]`, at 358.2 ps (320 ps); none over capacitance; every port buffered | toproute11 eco |
+| `tmu` static IR drop | at most 2.0% | 1.87% at worst (13.1 mV), a margin of 0.13 points, on the grid that the floorplan builds, fed under each bump pad | toproute11 eco |
+| `tmu` power, workload at TT | none | 256.1 mW, each partition counted at the 54.2 mW of its own run | toproute11 eco |
+| Flat timing across both levels | slack 0 | FAIL at func SS on the same port path as sign-off (`fill_data[32]`, -20.7 ps); func FF, shift SS and shift FF pass; paths into the partitions +52.5 ps at worst (`u_pipe1`, SS), against -377.3 ps in toproute7 eco4; hold +10.2 ps (SS) and +5.2 ps (FF). toproute10 eco passed in both modes | flat-sta, toproute11 eco |
+| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS) and 33.6 ps (FF), hold +10.2 ps (SS) and +5.2 ps (FF) | flat-sta, toproute11 eco |
+| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,359.8 ps (SS), 826.8 ps (FF) | flat-sta, toproute11 eco |
+| DRC and LVS of `tmu` | clean | DRC clean on 129 of the die's 644 windows of 10 um (199,291 markers in 20 rules that stock blocks also break are not judged); LVS clean (metal and vias traced to every pin, no device extraction in the kit); router 0 violations | toproute11 eco |
 
 ## State
 
@@ -88,70 +88,63 @@ repair is made on the parasitics that the next stage keeps (`runs/tmu_route.rst`
 final power grid is built at the floorplan, the flow works to sign-off's 320 ps and 92.16 fF from placement
 on, the tree balances the port registers and the partitions' clock pins, the partition's views limit each
 data input to the 60 ps that their setup figures assume, and the routed ECO routes only the nets that it
-changed, routing again the net of any pin that the router finds without access point. The routed ECO of
-toproute10 (toproute10 eco, `runs/tmu_route.rst`, "Routed ECO of toproute10") gave the top's best database.
-Its full `signoff run` (`runs/excerpts/tmu/toproute10_eco_signoff.txt`) passes 27 checks, among them
-clocks (port-register skew), routing, IR drop, power, DRC, LVS, the bench, coverage, mutants and gate-level
-simulation, and every setup and hold item at every corner in both modes. It ended in SIGNOFF FAIL because
-slew misses at 2 pins at SS (`pt_out[54]` by 17.8 ps and `u_pipe3/req_data[8]` by 1.4 ps against the views'
-60 ps), which stand in `signoff/pending`, and because its slack and record checks still held the previous
-run's pending row and figures. Once those were updated, `signoff run signoff/tmu.toml -D variant=eco --only
-slack,electrical,record` on the same database passed slack and record and left electrical open on its
-pending row. The project's sign-off scripts pass on that database: flat timing in both modes at SS and FF,
-the scan shift simulation through the top, the four-state reset simulation and both layout reports; the
-hand-off check passes once the difference of the two SDCs' reference registers is taken out (Open items). A second routed ECO with the ECO script changed for those two pins (toproute10 eco2, `runs/tmu_route.rst`)
-cleared `pt_out[54]` but left slew over at four partition inputs (`u_pipe3/fill_data[180]` at 153.0 ps, SS), so
-toproute10 eco stays the best database (Open items). The flow now runs the ECO a second time on the first
-round's extraction (`make top-eco-r2`); its first run on toproute10 eco2 reached 13 router violations after
-four passes and then stopped on DRT-1231 at another scan-enable pin, and was stopped by hand before its
-retry (`runs/tmu_route.rst`, "toproute10 eco2 r2"), so no second-round database exists yet. Release 1.0 waits for a clean `make signoff` that passes at both levels.
+changed. The routed ECO now judges the nets that its repair makes by a placement estimate in place of no
+wire, routes them step by step (one incremental pass, then the router's marker-driven passes), and routes
+again in a fresh session after a pin without access point (DRT-1231) stops it (`runs/tmu_route.rst`, "ECO
+script: placement estimate, 10% margin and a route step by step" and "Routed ECO of toproute11").
+
+The current database is toproute11 eco: both levels rebuilt from an empty build folder on a new machine,
+where the partition and the top's route repeated toproute10's figures exactly, and the first round of the
+routed ECO on that route (`runs/tmu_route.rst`, "Both levels rebuilt on a new machine (toproute11)"). Its
+full `signoff run` (`runs/excerpts/tmu/toproute11_eco_signoff.txt`) passes 27 checks, among them clocks,
+routing, DRC, LVS, IR drop, power, hold at every corner, the bench, coverage, mutants and gate-level
+simulation, and ends in SIGNOFF FAIL on one port path: setup misses by 20.7 ps at SS from `fill_data[32]`,
+whose port buffer `input189` sees 358.2 ps of slew against 320 ps. Both stand in `signoff/pending`. The
+earlier toproute10 eco met setup (+7.3 ps) and had 2 pins over slew; its database went with the replaced
+machine, and its figures stay in `runs/tmu_route.rst`. The second ECO round (`make top-eco-r2`), which
+would repair that path on its routed wire, stops in its own repair (RSZ-0074), so the flow's default is the
+first round (`TOP_VARIANT = eco`). The project's checks on toproute11 eco: the four-state reset simulation
+and the scan shift simulation pass, both layout reports pass, and flat timing fails on the same port path
+only. Release 1.0 waits for a clean `make signoff` that passes at both levels.
 
 ### Cell count
 
 The first plan counted about 118,000 placed cells, about 14,000 of them in the top's own logic. Trial
 synthesis at RTL freeze gave 30,038 a partition and 35,793 in the top (Specification, Main sizes and
 margins), about 169,000 placed in all once repair and the trees come in; nothing was padded or cut to meet
-the first figure. Measured: 4 x 30,743 in the partitions (route3) and 47,560 in the top's own logic
-(toproute10 eco, layout report), 170,532 in all. The top's own logic is about three times the first plan because the
+the first figure. Measured: 4 x 30,743 in the partitions (route3) and 47,559 in the top's own logic
+(toproute11 eco, layout report), 170,531 in all. The top's own logic is about three times the first plan because the
 19-row result FIFO of each pipe (the credit round trip of a 17-cycle hit) and the 64-entry miss queue are
 kept in flip-flops with row clock gates, 9,568 registers in all, and the approved cells have no flip-flop
-with a load enable, so every held bit also takes a multiplexer. The routed count adds 3,903 hold buffers
+with a load enable, so every held bit also takes a multiplexer. The routed count adds 3,901 hold buffers
 and the clock tree to the 38,807 synthesised cells.
 
 ### Open items and known weaknesses
 
-- Top electrical (toproute10 eco): 2 pins over the slew limit at SS. `pt_out[54]` reads 337.8 ps against
-  320 ps at the port, over by the same amount before the ECO (337.4 ps); the ECO's repair left it, while its
-  driver `output1074` reads 254.9 ps at its own output, and why the repair did not take the port is not
-  yet found. `u_pipe3/req_data[8]` reads 61.4 ps against the views' 60 ps (67.3 ps before the ECO) behind the
-  ECO's new buffer `wire18837`, whose routed wire came out longer than the repair's estimate. Swapping
-  `output1074` to the SLVT flavour of the same cell brings `pt_out[54]` to 310.4 ps in OpenSTA on sign-off's
-  SPEF without touching a wire; `wire18837` is already SLVT and needs a larger cell and a route. The ECO
-  script has since been changed for both (`flow/tmu/eco.tcl`): it makes the driver of any output port within
-  10% of the slew limit stronger (tried on the toproute10 eco database without routing: `pt_out[54]` to
-  263.4 ps), and repairs slew with a 20% margin in place of 10%. The routed ECO with that script
-  (toproute10 eco2) cleared `pt_out[54]` and `req_data[8]`, but put four partition inputs over their 60 ps
-  (`u_pipe3/fill_data[180]` at 153.0 ps, SS): the repair split those nets with a BUFx2 at the east side of
-  the staging SRAM, and the detailed route took the new wires about 150 um round it (`runs/tmu_route.rst`,
-  "Cause of the four slew misses"). toproute10 eco's figures come from the ECO script of the commit before.
-- The ECO's repair judges every net that it makes as if it had no wire: its timer has the routed SPEF for
-  the nets that exist when it starts and no estimate for new ones (`EST-0027`, wire-load models, of which
-  the library has none), so each buffer that it adds is sized for its load pins alone. A probe shows a new
-  net in front of `u_pipe3/fill_data[180]` at 0.00 fF of wire. The flow therefore runs the ECO a second time
-  (`make top-eco-r2`, variant `eco_r2`) on the first round's final database and extraction, where those
-  wires are seen; the second round's own new nets are again judged without wire. A placement estimate taken
-  before the SPEF is read gives new nets a Steiner wire and keeps the SPEF's wires for the others (probe in
-  `runs/tmu_route.rst`); putting it into the ECO script changes both rounds, and it is not yet done.
-- The routed ECO's detailed route takes about as long as a full route's passes (2 h 15 min for 77 changed
-  nets and one rerouted scan-enable net, toproute10 eco), since its first pass works over the whole die.
-  When it routes again after a DRT-1231 stop in the same session, the router keeps the first attempt's
-  markers (740) to the end of its 64 passes; the route itself is clean by sign-off's routing check. The
-  stop is not tied to the first pass: the second ECO round (toproute10 eco2 r2) hit it in its fifth pass,
-  at the scan enable of another miss-unit flop, after the first four passes had taken 133 minutes (three of
-  them incremental sweeps of the whole die). A schedule of one incremental pass followed by marker-driven
-  passes, and each retry in a fresh session, are the indicated changes; neither is in the flow.
-- Flat timing of toproute10 eco passes every path into and out of the partitions (worst +52.1 ps setup
-  into `u_pipe1`, +4.7 ps hold). Flat timing of toproute7 eco4 missed setup by 377.3 ps (func SS) from the drain's `pipe_fill_data[180]`
+- Top setup and slew (toproute11 eco): `fill_data[32]` misses setup by 20.7 ps at SS, and `input189/A`, its
+  port buffer's input, is at 358.2 ps against 320 ps. The last of three hold buffers at the port
+  (`hold18285`, which the ECO resized from BUFx2 to BUFx3) drives 37.3 fF over a wire that the route takes
+  round the crowded east end of the spine, though the two cells stand 7.0 um apart in x and 16.7 um in y.
+  The repair judges a changed net by a Steiner estimate, which cannot see such a detour; the second round,
+  which repairs on the routed wires of the first, would see it but stops in its repair (`RSZ-0074`: the
+  global route of `net10081`, a net that the first round did not change, reaches 1 of its 22 pins in the
+  first round's database; not yet explained). toproute10 eco met setup here (+7.3 ps) with 2 other pins over
+  slew (`pt_out[54]` at 337.8 ps, `u_pipe3/req_data[8]` at 61.4 ps); its ECO script had no estimate, and a
+  20% margin (toproute10 eco2) put four partition inputs over instead (`runs/tmu_route.rst`).
+- The routed ECO's repair works on the routed SPEF for the nets that it leaves alone and on a placement
+  estimate for the nets that it makes or changes; on the partition, 19 of 20 long nets kept their SPEF
+  through both repairs and the twentieth, which the repair split, read its new estimate. A detoured route
+  is the case that the estimate misses (above).
+- The routed ECO's detailed route: on toproute11 eco the step schedule took 7.9 CPU hours against about 8.7
+  for the router's own schedule on toproute10 eco (26.2 CPU hours on the earlier machine, whose cores took
+  about three times as long), so it saves about a tenth, not the hour that the whole-die incremental passes
+  pointed to. DRT-1231 stopped the first route session at the same untouched scan-enable pin as in
+  toproute10 eco (`u_miss_unit.u_arbiter.in_key_q[2][4]/SE`); repeating the pass in the same session
+  crashed the router, and a fresh session with that net's wires destroyed routed clean. The router raises
+  DRT-1231 where none of a pin's access points lies inside the box of the worker that it builds, so the
+  stop depends on where the workers are cut; why these miss-unit scan enables are the pins is not found.
+- Flat timing of toproute11 eco passes every path into and out of the partitions (worst +52.5 ps setup
+  into `u_pipe1`, +5.2 ps hold) and fails only on the port path of `fill_data[32]` (-20.7 ps, func SS). Flat timing of toproute7 eco4 missed setup by 377.3 ps (func SS) from the drain's `pipe_fill_data[180]`
   register into `u_pipe0`, where one INVx6 drove the fill bit to the partitions with 113.2 fF and the
   partition's first hold buffer switched 881.8 ps later. The top's own timing reads the partition through
   Liberty views whose input constraints are single values, so the views now limit each data input to the
@@ -167,19 +160,21 @@ and the clock tree to the 38,807 synthesised cells.
   own repair and in any ECO. Turning the SRAMs so that their pins face a channel along the spine failed at
   pin access, since their M4 pin stubs can only be reached from the side they are drawn on
   (`runs/tmu_route.rst`). No fix of this cause is in the flow yet.
-- Time: a rebuild from an empty folder takes 107 minutes for the partition (toproute9, 8 threads) and 68
-  minutes for the top up to its global route, and the top's detailed route alone took 2 hours 44 minutes on
-  14 threads (toproute7) and 3 hours 41 minutes with M6 at its full capacity (toproute10). Two thirds of
-  toproute7's first pass went to the spine west of the staging SRAMs, where the cells stand at 64.7%
-  density against the partition's 42.8% (`runs/tmu_droute_time.rst`). The full M6 capacity did not make
-  the first pass cheaper (18,630 violations in 8.35 CPU hours), and the next three passes of toproute10
-  took 1.4 to 1.8 times as long as toproute7's. With the routed ECO and the top's sign-off, a clean
-  `make signoff` takes longer than 6 hours. The markers of toproute10's passes place the time after the
-  third pass: from then on the router works almost only in the 14 um strip between the staging SRAMs and the
-  east edge, which holds 304 port buffers and 1,267 hold buffers, a third of the top's
-  (`runs/tmu_droute_time.rst`, "Markers of toproute10's passes"). Widening the channel to its 12 um limit would give the spine about 3 um (to about 61%
-  density); it is not done.
-- The top's static IR drop, 1.86% (VDD) and 1.87% (VSS) against its 2.0% share (toproute10 eco), leaves
+- Time: on the machine of toproute11 the stages took 48 minutes for the partition to its views (8
+  threads), 7.5 for its sign-off (beside the top's placement), 30 for the top up to its global route, 73 for
+  the top's detailed route (14 threads, 13.1 CPU hours; 3 hours 41 minutes and 39.6 CPU hours for the same
+  route on the earlier machine, toproute10), 4 for the final report and GDS, 59 for the first ECO round
+  with one DRT-1231 restart, about 29 for the top's sign-off (6 jobs, beside the second round) and about 25
+  for the project's checks (`runs/tmu_route.rst`, "Both levels rebuilt on a new machine (toproute11)").
+  They add up to about 4 hours 35 minutes, inside the 6 hours, but no single clean `make signoff` has been
+  timed yet, and `make signoff` now runs the partition's sign-off beside the top's build. The detailed
+  route's cost still lies in the spine: two thirds of toproute7's first pass went to the spine west of the
+  staging SRAMs, where the cells stand at 64.7% density against the partition's 42.8%
+  (`runs/tmu_droute_time.rst`), and from the fourth pass on the router works almost only in the 14 um strip
+  between the staging SRAMs and the east edge, which holds 304 port buffers and 1,267 hold buffers
+  ("Markers of toproute10's passes"). Widening the channel to its 12 um limit would give the spine about
+  3 um (to about 61% density); it is not done.
+- The top's static IR drop, 1.87% at worst (13.1 mV) against its 2.0% share (toproute11 eco; 1.86% VDD and 1.87% VSS in toproute10 eco), leaves
   0.13 points of margin. The supply bumps are the project's assumption (a 50 um array per rail, 16 um pads, each
   feeding the M9 straps under it).
 - The hand-off check (`make handoff-check`) first failed on toproute10 eco: three port items differed from
