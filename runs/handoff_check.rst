@@ -201,6 +201,29 @@ Every item agrees to 0.0 ps once the references are taken out. The changed check
 input: a copy of sign-off's report with its setup figure changed from 7.3 to 17.3 ps gave ``rest -10.0``
 and ``FAIL, 1 of 6 items differ``.
 
+toproute11 eco
+--------------
+
+``make handoff`` (32 files for the top, from ``build/tmu/results/asap7/tmu/eco`` at commit 3e0d99a) and
+``make handoff-check`` on toproute11 eco, against the full sign-off of the same database (its output in
+``build/signoff/tmu``)::
+
+   reference      register                                               SS-early   SS-late  FF-early   FF-late
+   hand-off       u_miss_unit.u_drain.pipe_fill_data[70]$_DFF_P_/CLK        478.9     540.8     278.2     313.8
+   sign-off SS    u_miss_unit.u_arbiter.in_key_q[0][0]$_DFF_P_/CLK          477.6     542.0     281.2     318.5
+   sign-off FF    u_miss_unit.u_queue.g_entry[31].key_q[9]$_DFF_P_/CLK      480.8     548.7     277.1     314.5
+   item                   hand-off(ps) sign-off(ps)   diff(ps)    ref(ps)   rest(ps)  verdict
+   setup/func/SS                 -19.5        -20.7        1.2        1.2        0.0  agrees
+   output_setup/func/SS           68.2         69.4       -1.2       -1.2        0.0  agrees
+   hold/func/SS                   10.2         10.2       -0.0        0.0       -0.0  agrees
+   output_hold/func/SS            76.8         78.0       -1.3       -1.3       -0.0  agrees
+   hold/func/FF                    5.2          5.2        0.0        0.0        0.0  agrees
+   output_hold/func/FF            35.3         36.4       -1.1       -1.1       -0.0  agrees
+   handoff check: PASS, every item within 1.0 ps of sign-off once the reference registers' difference is taken out
+
+The worst setup path is sign-off's, ``fill_data[32]`` into the fill register behind ``hold18285``; the
+hand-off reads it 1.2 ps better, all of it the reference registers' difference.
+
 Not checked
 -----------
 

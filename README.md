@@ -182,7 +182,8 @@ and the clock tree to the 38,807 synthesised cells.
   SDC names one for both corners and sign-off one for each, and the two registers' late and early arrivals
   differ by those amounts although their midpoints agree. The check now measures that difference in its
   session and judges the rest, and passes on toproute10 eco with every item at 0.0 ps
-  (`runs/handoff_check.rst`, "toproute10 eco"). The hand-off's port budgets therefore count from a register
+  (`runs/handoff_check.rst`, "toproute10 eco"), and again on toproute11 eco ("toproute11 eco", every item
+  at 0.0 ps once the references are taken out). The hand-off's port budgets therefore count from a register
   up to 2.2 ps away from sign-off's at SS.
 - The scan shift simulation checks chain lengths and inversions, not which flops sit on each chain, and has
   no timing.
