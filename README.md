@@ -229,11 +229,11 @@ and the clock tree to the 38,807 synthesised cells.
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make cases` | Reference model self-test and the bench cases |
 | `make pipe-route`, `make pipe-eco`, `make pipe-views` | `tmu_pipe` to its routed and repaired GDS, and its views for the top (LEF, Liberty at each corner, netlist, GDS) |
-| `make top-grt`, `make top-route`, `make top-eco`, `make top-eco-r2` | `tmu` through global routing, detailed routing and its two ECO rounds (repair on the routed parasitics, then a route of the touched nets only; the second round on the first round's extraction), on the partition's views |
+| `make top-grt`, `make top-route`, `make top-eco`, `make top-eco-r2` | `tmu` through global routing, detailed routing and its two ECO rounds (repair on the routed parasitics, then a step-by-step route of the touched nets only, in a session of its own that starts again after a DRT-1231 stop; the second round on the first round's extraction, which stops in its repair at present), on the partition's views; the default final database is the first round's (`TOP_VARIANT = eco`) |
 | `make feeds` | The partition's IR feed points from the top's floorplan (`signoff/tmu_pipe_feeds.toml`) |
 | `make bump-sources` | The top's IR feed points under each supply bump, on the floorplan's grid (the generated block in `signoff/tmu.toml`) |
 | `make reset-sim`, `make scan-sim` | Four-state reset simulation of the RTL and the final netlists, scan shift simulation of the final netlists |
 | `make flat-sta`, `make layout-report` | Flat timing across both levels with the gated clock nets and `scan_en` settling, and each level's physical report |
-| `make signoff` | Both levels to GDS, `signoff run` at each, then the project's own checks |
+| `make signoff` | Both levels to GDS, `signoff run` at each (the partition's beside the top's build), then the project's own checks |
 | `make early` | `signoff run --early` on both placed levels |
 | `make handoff`, `make handoff-check` | Both levels' views for chip integration with a manifest, under `build/handoff`, and the top's views timed once in OpenSTA against sign-off |
