@@ -204,7 +204,7 @@ and ``FAIL, 1 of 6 items differ``.
 toproute11 eco
 --------------
 
-``make handoff`` (32 files for the top, from ``build/tmu/results/asap7/tmu/eco`` at commit 3e0d99a) and
+``make handoff`` (32 files for the top, from ``build/tmu/results/asap7/tmu/eco`` at commit 885591b) and
 ``make handoff-check`` on toproute11 eco, against the full sign-off of the same database (its output in
 ``build/signoff/tmu``)::
 
