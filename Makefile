@@ -75,9 +75,9 @@ reset-sim:
 	python3 scripts/reset_sim.py all --pipe-netlist $(PIPE_ECO_RESULTS)/6_final.v \
 	  --top-netlist $(TOP_FINAL_RESULTS)/6_final.v
 
-# The top's final database is the first ECO round's (TOP_VARIANT = eco), the second round's (eco_r2) or,
-# with TOP_VARIANT = base, the
-# routed database itself. The sign-off run, the flat timing and the reports below read the same one.
+# The top's final database is the threshold-voltage ECO's on the first ECO round (TOP_VARIANT = eco_vt),
+# the first round's (eco), the second round's (eco_r2) or, with TOP_VARIANT = base, the routed database
+# itself. The sign-off run, the flat timing and the reports below read the same one.
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/tmu/$(TOP_VARIANT)
 
 scan-sim:

@@ -1,7 +1,7 @@
 # CHIP INTEGRATION HAND-OFF
 # The hand-off reads each level's final database and writes nothing there. It does not bring the
 # databases up to date, so run it after the flow or make signoff.
-TOP_VARIANT     ?= eco
+TOP_VARIANT     ?= eco_vt
 HANDOFF_PIPE_DB ?= $(CURDIR)/build/tmu_pipe/results/asap7/tmu_pipe/eco
 HANDOFF_TOP_DB  ?= $(CURDIR)/build/tmu/results/asap7/tmu/$(TOP_VARIANT)
 HANDOFF_OUT     ?= $(CURDIR)/build/handoff

@@ -1,8 +1,9 @@
 TOP_BUILD   ?= $(CURDIR)/build/tmu
-# The final database is the routed ECO's first round (eco), its second round (eco_r2) or the routed
-# database before it (base). The default is the first round: the second stops in its repair on
-# toproute11 eco (RSZ-0074, runs/tmu_route.rst, "Routed ECO of toproute11").
-TOP_VARIANT ?= eco
+# The final database is the threshold-voltage ECO on the first round (eco_vt), the routed ECO's first
+# round (eco), its second round (eco_r2) or the routed database before it (base). The default is eco_vt:
+# the second round stops in its repair on toproute11 eco (RSZ-0074, runs/tmu_route.rst, "Routed ECO of
+# toproute11"), and the first round's last misses lie on a wire that only swaps which keep it can mend.
+TOP_VARIANT ?= eco_vt
 # Threads, pinned so that runs repeat: 8 for the stages up to global routing, 14 for the detailed
 # routes of the route and ECO stages, which take most of the top's time and run alone.
 TOP_CORES   := 8
@@ -41,7 +42,7 @@ $(TOP_STAMPS)/$(1).sha: $(2) FORCE
 	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "top: $(1) inputs changed"; fi
 endef
 
-.PHONY: FORCE top-synth top-synth-blackbox top-floorplan top-place top-scan top-cts top-grt top-route top-eco-route top-eco top-eco-r2 \
+.PHONY: FORCE top-synth top-synth-blackbox top-floorplan top-place top-scan top-cts top-grt top-route top-eco-route top-eco top-eco-r2 top-eco-vt \
   top-picture top-route-picture
 FORCE:
 
@@ -201,6 +202,12 @@ $(2)/6_1_fill.odb: $(TOP_STAMPS)/$(1).sha
 	done
 	test -f $$@
 
+$(call top_final_stage,$(1),$(2))
+endef
+
+# The final report, the corners' extraction and the GDS of a variant whose 6_1_fill.odb is written.
+# $(1) variant, $(2) its results
+define top_final_stage
 $(eval $(call top_stamp,$(1)_final,$(2)/6_1_fill.odb $(TOP_FINAL_TCL) flow/tmu/config.mk flow/tmu/route.mk))
 
 $(2)/6_final.gds: $(TOP_STAMPS)/$(1)_final.sha
@@ -211,6 +218,26 @@ $(2)/6_final.gds: $(TOP_STAMPS)/$(1)_final.sha
 	$$(TOP_ORFS) FLOW_VARIANT=$(1) do-gds
 
 $(2)/6_final.odb $(2)/6_final.sdc $(2)/6_final.v $(2)/5_route.sdc: $(2)/6_final.gds ;
+endef
+
+# A threshold-voltage ECO (eco_vt.tcl) on the routed database and extraction of the variant before it:
+# cells swap to their SLVT flavour only, so that no pin or wire moves and nothing is routed again.
+# $(1) variant, $(2) its results, $(3) the results of the variant before it
+define top_vt_round
+$(eval $(call top_stamp,$(1),$(3)/6_final.odb $(3)/6_final_slow.spef $(3)/6_final_fast.spef flow/tmu/eco_vt.tcl flow/tmu/layer_rc.tcl flow/tmu/config.mk flow/tmu/route.mk))
+
+$(2)/6_1_fill.odb: $(TOP_STAMPS)/$(1).sha
+	rm -f $$@
+	mkdir -p $(2) $(TOP_BUILD)/logs/asap7/tmu/$(1)
+	cp $(3)/6_final.odb $(2)/6_0_routed.odb
+	cp $(3)/6_final.sdc $(2)/6_0_routed.sdc
+	cp $(3)/6_final.sdc $(2)/6_1_fill.sdc
+	cp $(3)/5_route.sdc $(2)/5_route.sdc
+	for corner in slow fast; do cp $(3)/6_final_$$$$corner.spef $(2)/6_0_routed_$$$$corner.spef; done
+	$$(TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/tmu/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	test -f $$@
+
+$(call top_final_stage,$(1),$(2))
 endef
 
 # First round, on the base route
@@ -227,6 +254,11 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 TOP_ECO_R2_RESULTS = $(TOP_BUILD)/results/asap7/tmu/eco_r2
 $(eval $(call top_eco_round,eco_r2,$(TOP_ECO_R2_RESULTS),$(TOP_ECO_RESULTS)))
 top-eco-r2: $(TOP_ECO_R2_RESULTS)/6_final.gds
+
+# Threshold-voltage ECO on the first round's routed database and extraction (eco_vt.tcl).
+TOP_ECO_VT_RESULTS = $(TOP_BUILD)/results/asap7/tmu/eco_vt
+$(eval $(call top_vt_round,eco_vt,$(TOP_ECO_VT_RESULTS),$(TOP_ECO_RESULTS)))
+top-eco-vt: $(TOP_ECO_VT_RESULTS)/6_final.gds
 
 # PICTURES
 # The GUI draws offscreen, and a palette of 32 colours keeps the pictures small.
