@@ -10,7 +10,7 @@ tmu,hold_slack_ns,0.005179
 tmu,max_delays_ns,0.9434
 tmu,period_ns,0.9434
 tmu,power_mw,256.098
-tmu,setup_slack_ns,-0.020713
+tmu,setup_slack_ns,0.020824
 tmu,synth_cells,38807
 tmu,timed_endpoints,43528
 tmu,wire_length_um,500618
