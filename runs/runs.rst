@@ -397,6 +397,18 @@ with each corner's SPEF. Hold is at the fast corner.
      - 0 (router), DRC clean on 129 windows
      - 47,559 cells, 7,173.6 um2; 36 added, 7 resized, 78 nets routed again; slew over at 1 pin (SS)
      - ``tmu_route.rst``, ``excerpts/tmu/toproute11_eco_signoff.txt``
+   * - toproute11 eco_vt
+     - tmu
+     - threshold-voltage ECO on toproute11 eco (6 cells to SLVT, no wire changed); full sign-off: 27
+       checks pass, slack and electrical fail only on their pending rows (nothing under them), record on
+       the old setup figure; with the rows removed, slack and electrical pass
+     - +20.8 (func SS, ``fill_data[32]``), +111.4 (TT), +162.4 (FF)
+     - 0
+     - +5.2 (FF), both modes
+     - no route
+     - 0 (router), DRC clean on 129 windows
+     - 47,559 cells, 7,173.6 um2; no pin over slew (``input189/A`` 319.5 of 320 ps)
+     - ``tmu_route.rst``, ``excerpts/tmu/toproute11_eco_vt_signoff.txt``
    * - toproute7 trial ECOs
      - tmu
      - incremental ECO on the toproute7 routed database, stopped in global and in detailed routing

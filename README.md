@@ -6,7 +6,7 @@ block caches, a shared 64-entry miss queue to the L1 and ping-pong fill staging.
 yield-approved cell list at 1.06 GHz (0.9434 ns), as four hardened `tmu_pipe` partitions around the top
 level `tmu`, with 34 SRAM macros.
 
-![tmu routed (toproute11 eco, after its routed ECO): the top's wiring over the spine and the channel, and its M6 and M7 wires over the east partitions](runs/tmu_route.png)
+![tmu routed (toproute11 eco_vt, after its routed ECO and threshold-voltage ECO): the top's wiring over the spine and the channel, and its M6 and M7 wires over the east partitions](runs/tmu_route.png)
 
 The placement of the current flow (toproute9, the same as toproute8) is in `runs/tmu_place.png`: the four
 partitions around the spine, the staging SRAMs at its east end.
@@ -39,9 +39,9 @@ committed RTL, and top-level figures from the runs named.
 | Hit throughput, samples per clock | at least 3.99 | 4.0 | bench, run `+case=workload` |
 | Hit latency, cycles | at most 18 | 17 | bench, run `+case=workload` |
 | Bench runs at both levels | all pass | 15 of 15 items, both levels | `make bench` |
-| Line and branch coverage, `tmu` | 90% | 99.8% and 98.9% | toproute11 eco, signoff coverage |
+| Line and branch coverage, `tmu` | 90% | 99.8% and 98.9% | toproute11 eco_vt, signoff coverage |
 | Line and branch coverage, `tmu_pipe` | 90% | 99.5% and 97.6% | route3 sign-off |
-| Mutants caught, all and control, `tmu` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | toproute11 eco, signoff mutants |
+| Mutants caught, all and control, `tmu` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | toproute11 eco and eco_vt, signoff mutants |
 | Mutants caught, all and control, `tmu_pipe` | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run signoff/tmu_pipe.toml --only lock,design,bench,mutants` |
 | Protocol models, no lost miss, no duplicate key, order, no deadlock | no error | no error, 7.0 M and 1.2 M states | `make model` |
 | `tmu_pipe` full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (route3); 29 checks, the same slack, area and wire figures, rebuilt from an empty build folder in 107 minutes, with 54.2 mW of workload power, and again on a new machine in 48 minutes (sign-off 7.5 minutes, 29 checks) | route3, route3 rebuild (`runs/excerpts/tmu_pipe/route3_rebuild_signoff.txt`), toproute11 |
@@ -57,22 +57,22 @@ committed RTL, and top-level figures from the runs named.
 | Partition outline | follows 52% | 133.45 x 88.81 um | route3 |
 | Die aspect | 1.2:1 | 275.08 x 229.23 um, 1.200 | toproute4 |
 | Channel between partition columns | at most 12 um | 8.05 um | toproute4, layout report |
-| SLVT share of instances | at most 28% | 12.6% partition (route3), 4.8% top after its routed ECO (toproute11 eco) | cell audit, layout report |
-| Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.96% top after its routed ECO, 3,901 buffers (toproute11 eco) | layout report |
+| SLVT share of instances | at most 28% | 12.6% partition (route3), 4.8% top after its routed and threshold-voltage ECOs (toproute11 eco_vt, 2,279 of 47,559) | cell audit, layout report |
+| Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.96% top after its routed ECO, 3,901 buffers (toproute11 eco and eco_vt) | layout report |
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
 | Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its routed ECO, with the final partition, 7,224 shift cycles (toproute10 eco, toproute11 eco) | scan-sim |
 | Four-state reset simulation, control outputs known after reset | none unknown | none unknown on the RTL, on the final `tmu_pipe` netlist (route3) and on the top's netlist with four partitions (toproute7 eco4, toproute10 before its ECO, toproute10 eco and toproute11 eco), from an unknown power-up state and four random ones; six miss-queue state flops are proven 0 under reset and deposited | reset-sim |
-| `tmu` full sign-off | SIGNOFF PASS | SIGNOFF FAIL after the routed ECO: 27 checks pass; slack fails at one endpoint (func SS), electrical is open on its pending row (1 pin over slew at SS), and record failed only on the previous run's figures, which have since been updated; with a pending row for the setup miss, `--only slack,electrical,record` leaves slack and electrical open and record passing (`runs/excerpts/tmu/toproute11_eco_signoff.txt`). toproute10 eco had passed slack with 2 pins over slew | toproute11 eco |
-| `tmu` setup, func, SS / TT / FF | slack 0 | -20.7 ps at `fill_data[32]` / +89.3 / +150.1 ps after the routed ECO (-80.6 ps at SS in the route's own report before it); +7.3 / +135.1 / +182.6 ps in toproute10 eco; the scan outputs' functional setup is excepted (Specification, Clocks and constraints) | toproute11 eco |
-| `tmu` hold, func and shift, SS / TT / FF | slack 0 | +10.2 / +8.9 / +5.2 ps | toproute11 eco |
-| `tmu` port-register skew | at most 47.2 ps | 24.2 ps, the clocks check passing at SS, TT and FF (24.6 / 20.3 / 21.8 ps in toproute10 eco) | toproute11 eco |
-| `tmu` slew and capacitance | Liberty and SDC limits | 1 pin over slew at SS, none at TT or FF: `input189/A`, the port buffer of `fill_data[32]`, at 358.2 ps (320 ps); none over capacitance; every port buffered | toproute11 eco |
-| `tmu` static IR drop | at most 2.0% | 1.87% at worst (13.1 mV), a margin of 0.13 points, on the grid that the floorplan builds, fed under each bump pad | toproute11 eco |
-| `tmu` power, workload at TT | none | 256.1 mW, each partition counted at the 54.2 mW of its own run | toproute11 eco |
-| Flat timing across both levels | slack 0 | FAIL at func SS on the same port path as sign-off (`fill_data[32]`, -20.7 ps); func FF, shift SS and shift FF pass; paths into the partitions +52.5 ps at worst (`u_pipe1`, SS), against -377.3 ps in toproute7 eco4; hold +10.2 ps (SS) and +5.2 ps (FF). toproute10 eco passed in both modes | flat-sta, toproute11 eco |
-| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS) and 33.6 ps (FF), hold +10.2 ps (SS) and +5.2 ps (FF) | flat-sta, toproute11 eco |
-| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,359.8 ps (SS), 826.8 ps (FF) | flat-sta, toproute11 eco |
-| DRC and LVS of `tmu` | clean | DRC clean on 129 of the die's 644 windows of 10 um (199,291 markers in 20 rules that stock blocks also break are not judged); LVS clean (metal and vias traced to every pin, no device extraction in the kit); router 0 violations | toproute11 eco |
+| `tmu` full sign-off | SIGNOFF PASS | toproute11 eco_vt: 27 checks pass, and slack and electrical fail only on their pending rows, under which nothing failed any more, and record on the first round's setup figure; with the rows removed and the figure recorded, `--only slack,electrical,record` passes slack (42 items) and electrical (13) (`runs/excerpts/tmu/toproute11_eco_vt_signoff.txt`). toproute11 eco, before the threshold-voltage ECO, failed slack at one endpoint and slew at one pin | toproute11 eco_vt |
+| `tmu` setup, func, SS / TT / FF | slack 0 | +20.8 ps at `fill_data[32]` / +111.4 / +162.4 ps after the threshold-voltage ECO (-20.7 / +89.3 / +150.1 ps after the routed ECO's first round, toproute11 eco; -80.6 ps at SS in the route's own report); the scan outputs' functional setup is excepted (Specification, Clocks and constraints) | toproute11 eco_vt |
+| `tmu` hold, func and shift, SS / TT / FF | slack 0 | +10.2 / +8.9 / +5.2 ps | toproute11 eco_vt |
+| `tmu` port-register skew | at most 47.2 ps | 24.2 ps, the clocks check passing at SS, TT and FF (24.2 / 20.6 / 22.1 ps) | toproute11 eco_vt |
+| `tmu` slew and capacitance | Liberty and SDC limits | none over at any corner or mode; the worst slew is `input189/A`, the port buffer of `fill_data[32]`, at 319.5 ps against 320 ps (SS), on a wire that the route takes round the staging SRAMs (358.2 ps before the threshold-voltage ECO); none over capacitance; every port buffered | toproute11 eco_vt |
+| `tmu` static IR drop | at most 2.0% | 1.87% at worst (13.1 mV), a margin of 0.13 points, on the grid that the floorplan builds, fed under each bump pad | toproute11 eco and eco_vt |
+| `tmu` power, workload at TT | none | 256.1 mW, each partition counted at the 54.2 mW of its own run | toproute11 eco_vt |
+| Flat timing across both levels | slack 0 | PASS in both modes at SS and FF: setup +20.8 ps (func SS, `fill_data[32]`), +385.2 ps (shift SS); paths into the partitions +52.5 ps at worst (`u_pipe1`, SS), against -377.3 ps in toproute7 eco4; hold +10.2 ps (SS) and +5.2 ps (FF) | flat-sta, toproute11 eco_vt |
+| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS) and 33.6 ps (FF), hold +10.2 ps (SS) and +5.2 ps (FF) | flat-sta, toproute11 eco_vt |
+| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,332.3 ps (SS), 818.9 ps (FF) | flat-sta, toproute11 eco_vt |
+| DRC and LVS of `tmu` | clean | DRC clean on 129 of the die's 644 windows of 10 um (199,291 markers in 20 rules that stock blocks also break are not judged); LVS clean (metal and vias traced to every pin, no device extraction in the kit); router 0 violations | toproute11 eco and eco_vt |
 
 ## State
 
