@@ -121,16 +121,18 @@ and the clock tree to the 38,807 synthesised cells.
 
 ### Open items and known weaknesses
 
-- Top setup and slew (toproute11 eco): `fill_data[32]` misses setup by 20.7 ps at SS, and `input189/A`, its
-  port buffer's input, is at 358.2 ps against 320 ps. The last of three hold buffers at the port
-  (`hold18285`, which the ECO resized from BUFx2 to BUFx3) drives 37.3 fF over a wire that the route takes
-  round the crowded east end of the spine, though the two cells stand 7.0 um apart in x and 16.7 um in y.
-  The repair judges a changed net by a Steiner estimate, which cannot see such a detour; the second round,
-  which repairs on the routed wires of the first, would see it but stops in its repair (`RSZ-0074`: the
-  global route of `net10081`, a net that the first round did not change, reaches 1 of its 22 pins in the
-  first round's database; not yet explained). toproute10 eco met setup here (+7.3 ps) with 2 other pins over
-  slew (`pt_out[54]` at 337.8 ps, `u_pipe3/req_data[8]` at 61.4 ps); its ECO script had no estimate, and a
-  20% margin (toproute10 eco2) put four partition inputs over instead (`runs/tmu_route.rst`).
+- Slew margin at `fill_data[32]` (toproute11 eco_vt): `input189/A`, the port buffer's input, is at 319.5 ps
+  against 320 ps, a margin of 0.5 ps, and the path's setup at +20.8 ps (SS). The last of three hold buffers
+  at the port (`hold18285`) drives 37.3 fF over a wire that the route takes round the staging SRAM
+  `g_sram[1]` and over `u_pipe1` (113 guides for an HPWL of 23.7 um), though the two cells stand 7.0 um apart
+  in x and 16.7 um in y. The routed ECO's first round had resized that buffer, judging the net by a Steiner
+  estimate that cannot see the detour, and left the pin at 358.2 ps and setup at -20.7 ps (toproute11 eco).
+  The threshold-voltage ECO (`flow/tmu/eco_vt.tcl`) mends both with SLVT swaps that keep every wire, but the
+  far-end slew is set by the wire, so no swap gives more margin; a buffer part-way along it or a route
+  without the detour would. The second ECO round (`make top-eco-r2`), which would repair on the routed
+  wires, stops in its repair (`RSZ-0074`: the global route of `net10081`, a net that the first round did
+  not change, reaches 1 of its 22 pins in the first round's database; not yet explained) and is not part of
+  the default flow.
 - The routed ECO's repair works on the routed SPEF for the nets that it leaves alone and on a placement
   estimate for the nets that it makes or changes; on the partition, 19 of 20 long nets kept their SPEF
   through both repairs and the twentieth, which the repair split, read its new estimate. A detoured route
@@ -143,8 +145,9 @@ and the clock tree to the 38,807 synthesised cells.
   crashed the router, and a fresh session with that net's wires destroyed routed clean. The router raises
   DRT-1231 where none of a pin's access points lies inside the box of the worker that it builds, so the
   stop depends on where the workers are cut; why these miss-unit scan enables are the pins is not found.
-- Flat timing of toproute11 eco passes every path into and out of the partitions (worst +52.5 ps setup
-  into `u_pipe1`, +5.2 ps hold) and fails only on the port path of `fill_data[32]` (-20.7 ps, func SS). Flat timing of toproute7 eco4 missed setup by 377.3 ps (func SS) from the drain's `pipe_fill_data[180]`
+- Flat timing of toproute11 eco_vt passes in both modes at SS and FF (worst +52.5 ps setup into `u_pipe1`,
+  +20.8 ps at the port path of `fill_data[32]`, +5.2 ps hold); on toproute11 eco it had failed only on that
+  port path (-20.7 ps, func SS). Flat timing of toproute7 eco4 missed setup by 377.3 ps (func SS) from the drain's `pipe_fill_data[180]`
   register into `u_pipe0`, where one INVx6 drove the fill bit to the partitions with 113.2 fF and the
   partition's first hold buffer switched 881.8 ps later. The top's own timing reads the partition through
   Liberty views whose input constraints are single values, so the views now limit each data input to the
@@ -159,7 +162,8 @@ and the clock tree to the 38,807 synthesised cells.
   cross an SRAM, with M6 as their only horizontal layer. Every incremental route there detours, in the global route's
   own repair and in any ECO. Turning the SRAMs so that their pins face a channel along the spine failed at
   pin access, since their M4 pin stubs can only be reached from the side they are drawn on
-  (`runs/tmu_route.rst`). No fix of this cause is in the flow yet.
+  (`runs/tmu_route.rst`). No fix of this cause is in the flow yet; the threshold-voltage ECO mends the one
+  miss that it left on toproute11 without removing the detour (above).
 - Time: on the machine of toproute11 the stages took 48 minutes for the partition to its views (8
   threads), 7.5 for its sign-off (beside the top's placement), 30 for the top up to its global route, 73 for
   the top's detailed route (14 threads, 13.1 CPU hours; 3 hours 41 minutes and 39.6 CPU hours for the same
@@ -174,7 +178,7 @@ and the clock tree to the 38,807 synthesised cells.
   between the staging SRAMs and the east edge, which holds 304 port buffers and 1,267 hold buffers
   ("Markers of toproute10's passes"). Widening the channel to its 12 um limit would give the spine about
   3 um (to about 61% density); it is not done.
-- The top's static IR drop, 1.87% at worst (13.1 mV) against its 2.0% share (toproute11 eco; 1.86% VDD and 1.87% VSS in toproute10 eco), leaves
+- The top's static IR drop, 1.87% at worst (13.1 mV) against its 2.0% share (toproute11 eco and eco_vt, 1.86% VDD and 1.87% VSS, as in toproute10 eco), leaves
   0.13 points of margin. The supply bumps are the project's assumption (a 50 um array per rail, 16 um pads, each
   feeding the M9 straps under it).
 - The hand-off check (`make handoff-check`) first failed on toproute10 eco: three port items differed from
@@ -183,7 +187,7 @@ and the clock tree to the 38,807 synthesised cells.
   differ by those amounts although their midpoints agree. The check now measures that difference in its
   session and judges the rest, and passes on toproute10 eco with every item at 0.0 ps
   (`runs/handoff_check.rst`, "toproute10 eco"), and again on toproute11 eco ("toproute11 eco", every item
-  at 0.0 ps once the references are taken out). The hand-off's port budgets therefore count from a register
+  at 0.0 ps once the references are taken out), and on toproute11 eco_vt (every item within 1.0 ps). The hand-off's port budgets therefore count from a register
   up to 2.2 ps away from sign-off's at SS.
 - The scan shift simulation checks chain lengths and inversions, not which flops sit on each chain, and has
   no timing.
@@ -229,7 +233,7 @@ and the clock tree to the 38,807 synthesised cells.
 | `make model` | The two Murphi protocol models (outside CI) |
 | `make cases` | Reference model self-test and the bench cases |
 | `make pipe-route`, `make pipe-eco`, `make pipe-views` | `tmu_pipe` to its routed and repaired GDS, and its views for the top (LEF, Liberty at each corner, netlist, GDS) |
-| `make top-grt`, `make top-route`, `make top-eco`, `make top-eco-r2` | `tmu` through global routing, detailed routing and its two ECO rounds (repair on the routed parasitics, then a step-by-step route of the touched nets only, in a session of its own that starts again after a DRT-1231 stop; the second round on the first round's extraction, which stops in its repair at present), on the partition's views; the default final database is the first round's (`TOP_VARIANT = eco`) |
+| `make top-grt`, `make top-route`, `make top-eco`, `make top-eco-vt`, `make top-eco-r2` | `tmu` through global routing, detailed routing, the routed ECO (repair on the routed parasitics, then a step-by-step route of the touched nets only, in a session of its own that starts again after a DRT-1231 stop) and the threshold-voltage ECO on its routed database and extraction (SLVT swaps that keep every wire), on the partition's views; the default final database is the threshold-voltage ECO's (`TOP_VARIANT = eco_vt`). A second routed round on the first round's extraction (`top-eco-r2`) stops in its repair at present |
 | `make feeds` | The partition's IR feed points from the top's floorplan (`signoff/tmu_pipe_feeds.toml`) |
 | `make bump-sources` | The top's IR feed points under each supply bump, on the floorplan's grid (the generated block in `signoff/tmu.toml`) |
 | `make reset-sim`, `make scan-sim` | Four-state reset simulation of the RTL and the final netlists, scan shift simulation of the final netlists |
