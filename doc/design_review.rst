@@ -146,8 +146,13 @@ The two changes were then reviewed in the same way, by a reviewer who had not wo
    * - C4
      - Every replay reads all four tag and data banks while a head waits for the L1.
      - low
-     - None yet: power only. Gating each data bank's enable by its own match is the candidate.
-     - Open
+     - None yet, power only. Gating each data bank's enable by its own match is the candidate. It would save
+       3.06 mW of the partition's workload power (5.6%, estimate, run replay1), and the replay's tag reads
+       would stay.
+     - Run replay1: the bank accesses of the workload run, counted on the RTL (seeds 1 to 3) and charged at
+       the specification's SRAM powers. In ``u_pipe0`` the replay reads take 5.15 mW of the partition's
+       55.1 mW (9.3%), 1.76 mW in the tag banks and 3.39 mW in the data banks, 4.93 mW of it while heads wait
+       for the L1. Open
    * - C5
      - ``scan_en`` reaches the 204 row gates' test enables, but both sign-off modes hold it by case analysis, so
        its settling before the capture edge is never timed in sign-off.

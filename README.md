@@ -200,7 +200,12 @@ and the clock tree to the 38,807 synthesised cells.
 - The SRAMs have typical timing views only, so every figure that rests on them is an estimate. Sign-off adds
   the specification's SRAM powers to the power in their Liberty, so the partition's 41.3 mW of SRAM power is
   pessimistic by about 23 mW.
-- The review finding C4 (replay power) stays open. C5 (`scan_en` settling at the row gates) and C6 (gated
+- The review finding C4 (replay power) stays open with its figure. In the workload run the lookup's replay
+  reads of the tag and data banks take 5.15 mW of the partition's 55.1 mW (9.3% in `u_pipe0`, seed 1; 5.44 mW
+  in the mean of the four partitions), an estimate from the specification's SRAM powers at full clock, because
+  the kit's SRAM Liberty charges every clock edge alike and sign-off's power does not move with the reads
+  (`runs/replay_power.rst`, run replay1). A data bank enable gated by its own match would save 3.06 mW
+  (5.6%); the 1.76 mW of replay tag reads would stay. C5 (`scan_en` settling at the row gates) and C6 (gated
   clock hold at the top) are met by flat timing after the routed ECO (toproute7 eco4, and again on toproute10 eco).
 - The lookup model checks one set, two probe positions and two queue entries, and the message model has no
   eviction.
