@@ -384,7 +384,7 @@ Scan
 
 The macro has 20 chains, shifted by ``clk`` at 10 ns with ``scan_en`` high. Chain 4p+k is chain k of
 partition p, and chains 16 to 19 are the top's own. An inverting chain delivers the complement of the data
-shifted in. Lengths and inversion are from the scan shift simulation of toproute7 eco4.
+shifted in. Lengths and inversion are from the scan shift simulation of toproute11 eco_vt.
 
 .. list-table::
    :header-rows: 1

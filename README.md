@@ -60,8 +60,8 @@ committed RTL, and top-level figures from the runs named.
 | SLVT share of instances | at most 28% | 12.6% partition (route3), 4.8% top after its routed and threshold-voltage ECOs (toproute11 eco_vt, 2,279 of 47,559) | cell audit, layout report |
 | Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.96% top after its routed ECO, 3,901 buffers (toproute11 eco and eco_vt) | layout report |
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
-| Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its routed ECO, with the final partition, 7,224 shift cycles (toproute10 eco, toproute11 eco) | scan-sim |
-| Four-state reset simulation, control outputs known after reset | none unknown | none unknown on the RTL, on the final `tmu_pipe` netlist (route3) and on the top's netlist with four partitions (toproute7 eco4, toproute10 before its ECO, toproute10 eco and toproute11 eco), from an unknown power-up state and four random ones; six miss-queue state flops are proven 0 under reset and deposited | reset-sim |
+| Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its routed ECO, with the final partition, 7,224 shift cycles (toproute10 eco, toproute11 eco and eco_vt) | scan-sim |
+| Four-state reset simulation, control outputs known after reset | none unknown | none unknown on the RTL, on the final `tmu_pipe` netlist (route3) and on the top's netlist with four partitions (toproute7 eco4, toproute10 before its ECO, toproute10 eco, toproute11 eco and eco_vt), from an unknown power-up state and four random ones; six miss-queue state flops are proven 0 under reset and deposited | reset-sim |
 | `tmu` full sign-off | SIGNOFF PASS | toproute11 eco_vt: 27 checks pass, and slack and electrical fail only on their pending rows, under which nothing failed any more, and record on the first round's setup figure; with the rows removed and the figure recorded, `--only slack,electrical,record` passes slack (42 items) and electrical (13) (`runs/excerpts/tmu/toproute11_eco_vt_signoff.txt`). toproute11 eco, before the threshold-voltage ECO, failed slack at one endpoint and slew at one pin | toproute11 eco_vt |
 | `tmu` setup, func, SS / TT / FF | slack 0 | +20.8 ps at `fill_data[32]` / +111.4 / +162.4 ps after the threshold-voltage ECO (-20.7 / +89.3 / +150.1 ps after the routed ECO's first round, toproute11 eco; -80.6 ps at SS in the route's own report); the scan outputs' functional setup is excepted (Specification, Clocks and constraints) | toproute11 eco_vt |
 | `tmu` hold, func and shift, SS / TT / FF | slack 0 | +10.2 / +8.9 / +5.2 ps | toproute11 eco_vt |
