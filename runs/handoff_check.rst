@@ -224,6 +224,32 @@ toproute11 eco
 The worst setup path is sign-off's, ``fill_data[32]`` into the fill register behind ``hold18285``; the
 hand-off reads it 1.2 ps better, all of it the reference registers' difference.
 
+release1 (release 1.0)
+----------------------
+
+``make handoff`` and ``make handoff-check`` in the clean clone of the release run, after its ``make signoff``,
+from the released databases (``build/tmu/results/asap7/tmu/eco_vt``, manifest at commit 6c9da6f) and against
+that run's sign-off::
+
+   reference      register                                                      SS-early   SS-late  FF-early   FF-late
+   mean           9574 clock pins, mid of early and late                                     509.7               295.8
+   hand-off       u_miss_unit.u_drain.pipe_fill_data[70]$_DFF_P_/CLK               478.9     540.8     278.2     313.8
+   sign-off SS    u_miss_unit.u_arbiter.in_key_q[0][0]$_DFF_P_/CLK                 477.6     542.0     281.2     318.5
+   sign-off FF    u_miss_unit.u_queue.g_entry[31].key_q[9]$_DFF_P_/CLK             480.8     548.7     277.1     314.5
+
+   item                   hand-off(ps) sign-off(ps)   diff(ps)    ref(ps)   rest(ps)  verdict
+   setup/func/SS                  22.0         20.8        1.2        1.2        0.0  agrees
+   output_setup/func/SS           68.2         69.4       -1.2       -1.2        0.0  agrees
+   hold/func/SS                   10.2         10.2       -0.0        0.0       -0.0  agrees
+   output_hold/func/SS            76.8         78.0       -1.3       -1.3       -0.0  agrees
+   hold/func/FF                    5.2          5.2        0.0        0.0        0.0  agrees
+   output_hold/func/FF            35.3         36.4       -1.1       -1.1       -0.0  agrees
+   ref: the slack that the hand-off's reference register moves against sign-off's; rest = diff - ref
+   handoff check: PASS, every item within 1.0 ps of sign-off once the reference registers' difference is taken out
+
+The worst setup path is again ``fill_data[32]``, now met. The same check on toproute11 eco_vt in the main
+build folder gave the same verdict.
+
 Not checked
 -----------
 

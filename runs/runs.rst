@@ -409,6 +409,17 @@ with each corner's SPEF. Hold is at the fast corner.
      - 0 (router), DRC clean on 129 windows
      - 47,559 cells, 7,173.6 um2; no pin over slew (``input189/A`` 319.5 of 320 ps)
      - ``tmu_route.rst``, ``excerpts/tmu/toproute11_eco_vt_signoff.txt``
+   * - release1
+     - tmu_pipe, tmu
+     - ``make signoff`` from a clean clone at 6c9da6f: both levels rebuilt, the routed ECO and the
+       threshold-voltage ECO, SIGNOFF PASS at both levels (29 and 30 checks), the project's checks; release 1.0
+     - partition +25.9 (func SS); top +20.8 (func SS), +111.4 (TT), +162.4 (FF)
+     - 0
+     - partition +8.6 (FF); top +5.2 (FF)
+     - none left (global route)
+     - 0 (router), DRC clean
+     - 47,559 cells and 7,173.6 um2 at the top, the figures of toproute11 eco_vt
+     - ``tmu_route.rst``, ``excerpts/tmu/release1_signoff.txt``, ``excerpts/tmu_pipe/release1_signoff.txt``
    * - toproute7 trial ECOs
      - tmu
      - incremental ECO on the toproute7 routed database, stopped in global and in detailed routing

@@ -44,7 +44,7 @@ committed RTL, and top-level figures from the runs named.
 | Mutants caught, all and control, `tmu` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | toproute11 eco and eco_vt, signoff mutants |
 | Mutants caught, all and control, `tmu_pipe` | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run signoff/tmu_pipe.toml --only lock,design,bench,mutants` |
 | Protocol models, no lost miss, no duplicate key, order, no deadlock | no error | no error, 7.0 M and 1.2 M states | `make model` |
-| `tmu_pipe` full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (route3); 29 checks, the same slack, area and wire figures, rebuilt from an empty build folder in 107 minutes, with 54.2 mW of workload power, and again on a new machine in 48 minutes (sign-off 7.5 minutes, 29 checks) | route3, route3 rebuild (`runs/excerpts/tmu_pipe/route3_rebuild_signoff.txt`), toproute11 |
+| `tmu_pipe` full sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (route3); 29 checks, the same slack, area and wire figures, rebuilt from an empty build folder in 107 minutes, with 54.2 mW of workload power, and again on a new machine in 48 minutes (sign-off 7.5 minutes, 29 checks), and in the clean `make signoff` of release1 (29 checks, the same figures) | route3, route3 rebuild (`runs/excerpts/tmu_pipe/route3_rebuild_signoff.txt`), toproute11, release1 |
 | `tmu_pipe` setup, func, SS / TT / FF | slack 0 | +25.9 / +141.7 / +189.9 ps | route3 |
 | `tmu_pipe` hold, func and shift, SS / TT / FF | slack 0 | +29.1 / +16.8 / +8.6 ps | route3 |
 | `tmu_pipe` port-register skew | at most 47.2 ps | 17.6 ps | route3 |
@@ -62,17 +62,17 @@ committed RTL, and top-level figures from the runs named.
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
 | Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its routed ECO, with the final partition, 7,224 shift cycles (toproute10 eco, toproute11 eco and eco_vt) | scan-sim |
 | Four-state reset simulation, control outputs known after reset | none unknown | none unknown on the RTL, on the final `tmu_pipe` netlist (route3) and on the top's netlist with four partitions (toproute7 eco4, toproute10 before its ECO, toproute10 eco, toproute11 eco and eco_vt), from an unknown power-up state and four random ones; six miss-queue state flops are proven 0 under reset and deposited | reset-sim |
-| `tmu` full sign-off | SIGNOFF PASS | toproute11 eco_vt: 27 checks pass, and slack and electrical fail only on their pending rows, under which nothing failed any more, and record on the first round's setup figure; with the rows removed and the figure recorded, `--only slack,electrical,record` passes slack (42 items) and electrical (13) (`runs/excerpts/tmu/toproute11_eco_vt_signoff.txt`). toproute11 eco, before the threshold-voltage ECO, failed slack at one endpoint and slew at one pin | toproute11 eco_vt |
-| `tmu` setup, func, SS / TT / FF | slack 0 | +20.8 ps at `fill_data[32]` / +111.4 / +162.4 ps after the threshold-voltage ECO (-20.7 / +89.3 / +150.1 ps after the routed ECO's first round, toproute11 eco; -80.6 ps at SS in the route's own report); the scan outputs' functional setup is excepted (Specification, Clocks and constraints) | toproute11 eco_vt |
-| `tmu` hold, func and shift, SS / TT / FF | slack 0 | +10.2 / +8.9 / +5.2 ps | toproute11 eco_vt |
-| `tmu` port-register skew | at most 47.2 ps | 24.2 ps, the clocks check passing at SS, TT and FF (24.2 / 20.6 / 22.1 ps) | toproute11 eco_vt |
-| `tmu` slew and capacitance | Liberty and SDC limits | none over at any corner or mode; the worst slew is `input189/A`, the port buffer of `fill_data[32]`, at 319.5 ps against 320 ps (SS), on a wire that the route takes round the staging SRAMs (358.2 ps before the threshold-voltage ECO); none over capacitance; every port buffered | toproute11 eco_vt |
-| `tmu` static IR drop | at most 2.0% | 1.87% at worst (13.1 mV), a margin of 0.13 points, on the grid that the floorplan builds, fed under each bump pad | toproute11 eco and eco_vt |
-| `tmu` power, workload at TT | none | 256.1 mW, each partition counted at the 54.2 mW of its own run | toproute11 eco_vt |
-| Flat timing across both levels | slack 0 | PASS in both modes at SS and FF: setup +20.8 ps (func SS, `fill_data[32]`), +385.2 ps (shift SS); paths into the partitions +52.5 ps at worst (`u_pipe1`, SS), against -377.3 ps in toproute7 eco4; hold +10.2 ps (SS) and +5.2 ps (FF) | flat-sta, toproute11 eco_vt |
-| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS) and 33.6 ps (FF), hold +10.2 ps (SS) and +5.2 ps (FF) | flat-sta, toproute11 eco_vt |
-| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,332.3 ps (SS), 818.9 ps (FF) | flat-sta, toproute11 eco_vt |
-| DRC and LVS of `tmu` | clean | DRC clean on 129 of the die's 644 windows of 10 um (199,291 markers in 20 rules that stock blocks also break are not judged); LVS clean (metal and vias traced to every pin, no device extraction in the kit); router 0 violations | toproute11 eco and eco_vt |
+| `tmu` full sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in one `make signoff` from a clean clone at 6c9da6f (release1, `runs/excerpts/tmu/release1_signoff.txt`). Before it, toproute11 eco_vt: 27 checks pass, and slack and electrical fail only on their pending rows, under which nothing failed any more, and record on the first round's setup figure; with the rows removed and the figure recorded, `--only slack,electrical,record` passes slack (42 items) and electrical (13) (`runs/excerpts/tmu/toproute11_eco_vt_signoff.txt`). toproute11 eco, before the threshold-voltage ECO, failed slack at one endpoint and slew at one pin | release1; toproute11 eco_vt |
+| `tmu` setup, func, SS / TT / FF | slack 0 | +20.8 ps at `fill_data[32]` / +111.4 / +162.4 ps after the threshold-voltage ECO (-20.7 / +89.3 / +150.1 ps after the routed ECO's first round, toproute11 eco; -80.6 ps at SS in the route's own report); the scan outputs' functional setup is excepted (Specification, Clocks and constraints) | release1; toproute11 eco_vt |
+| `tmu` hold, func and shift, SS / TT / FF | slack 0 | +10.2 / +8.9 / +5.2 ps | release1; toproute11 eco_vt |
+| `tmu` port-register skew | at most 47.2 ps | 24.2 ps, the clocks check passing at SS, TT and FF (24.2 / 20.6 / 22.1 ps) | release1; toproute11 eco_vt |
+| `tmu` slew and capacitance | Liberty and SDC limits | none over at any corner or mode; the worst slew is `input189/A`, the port buffer of `fill_data[32]`, at 319.5 ps against 320 ps (SS), on a wire that the route takes round the staging SRAMs (358.2 ps before the threshold-voltage ECO); none over capacitance; every port buffered | release1; toproute11 eco_vt |
+| `tmu` static IR drop | at most 2.0% | 1.87% at worst (13.1 mV), a margin of 0.13 points, on the grid that the floorplan builds, fed under each bump pad | release1; toproute11 eco and eco_vt |
+| `tmu` power, workload at TT | none | 256.1 mW, each partition counted at the 54.2 mW of its own run | release1; toproute11 eco_vt |
+| Flat timing across both levels | slack 0 | PASS in both modes at SS and FF: setup +20.8 ps (func SS, `fill_data[32]`), +385.2 ps (shift SS); paths into the partitions +52.5 ps at worst (`u_pipe1`, SS), against -377.3 ps in toproute7 eco4; hold +10.2 ps (SS) and +5.2 ps (FF) | release1; flat-sta, toproute11 eco_vt |
+| Gated clock nets at the top (design review C6) | hold slack 0 | 208 gates, widest arrival spread 56.4 ps (SS) and 33.6 ps (FF), hold +10.2 ps (SS) and +5.2 ps (FF) | release1; flat-sta, toproute11 eco_vt |
+| `scan_en` settling at every scan enable (design review C5) | within a 10 ns shift cycle | 1,332.3 ps (SS), 818.9 ps (FF) | release1; flat-sta, toproute11 eco_vt |
+| DRC and LVS of `tmu` | clean | DRC clean on 129 of the die's 644 windows of 10 um (199,291 markers in 20 rules that stock blocks also break are not judged); LVS clean (metal and vias traced to every pin, no device extraction in the kit); router 0 violations | release1; toproute11 eco and eco_vt |
 
 ## State
 
@@ -83,29 +83,27 @@ finding or a failing test, named in its commit.
 Closed: the partition `tmu_pipe` is signed off. Its full `signoff run` on the routed database ends in SIGNOFF
 PASS (route3), and the bench, coverage, mutants, protocol models and the project's own checks on it pass.
 
-Open: the top `tmu`, and so the design as a whole, is not signed off. Its flow was reworked so that each
-repair is made on the parasitics that the next stage keeps (`runs/tmu_route.rst`, "Reworked flow"): the
-final power grid is built at the floorplan, the flow works to sign-off's 320 ps and 92.16 fF from placement
-on, the tree balances the port registers and the partitions' clock pins, the partition's views limit each
-data input to the 60 ps that their setup figures assume, and the routed ECO routes only the nets that it
-changed. The routed ECO now judges the nets that its repair makes by a placement estimate in place of no
-wire, routes them step by step (one incremental pass, then the router's marker-driven passes), and routes
-again in a fresh session after a pin without access point (DRT-1231) stops it (`runs/tmu_route.rst`, "ECO
-script: placement estimate, 10% margin and a route step by step" and "Routed ECO of toproute11").
+Closed: the top `tmu`, and with it the design. Release 1.0 is commit 6c9da6f: one `make signoff` from a
+clean clone of it, with an empty build folder, ended in SIGNOFF PASS at both levels (`tmu_pipe` 29 checks,
+`tmu` 30 checks) in 4 hours 43 minutes on this 15-core machine, and the project's checks at its end passed
+(run release1, `runs/tmu_route.rst`, "Release run (release1)"). Its figures are those of toproute11 eco_vt,
+which the run repeated exactly: both levels rebuilt, the routed ECO's first round, and the
+threshold-voltage ECO, which took the last port path from -20.7 to +20.8 ps of setup and its slew from
+358.2 to 319.5 ps against 320 ps. `signoff/pending` is empty. `make handoff` builds both levels' views
+from the released databases, and `make handoff-check` passes on them. The commits after 6c9da6f change
+records and documents only (`git diff --stat 6c9da6f` lists no file under `rtl/`, `flow/`, `constraints/`,
+`scripts/` other than the replay power generator, or `signoff/`), and the tag `v1.0` marks 6c9da6f.
 
-The current database is toproute11 eco: both levels rebuilt from an empty build folder on a new machine,
-where the partition and the top's route repeated toproute10's figures exactly, and the first round of the
-routed ECO on that route (`runs/tmu_route.rst`, "Both levels rebuilt on a new machine (toproute11)"). Its
-full `signoff run` (`runs/excerpts/tmu/toproute11_eco_signoff.txt`) passes 27 checks, among them clocks,
-routing, DRC, LVS, IR drop, power, hold at every corner, the bench, coverage, mutants and gate-level
-simulation, and ends in SIGNOFF FAIL on one port path: setup misses by 20.7 ps at SS from `fill_data[32]`,
-whose port buffer `input189` sees 358.2 ps of slew against 320 ps. Both stand in `signoff/pending`. The
-earlier toproute10 eco met setup (+7.3 ps) and had 2 pins over slew; its database went with the replaced
-machine, and its figures stay in `runs/tmu_route.rst`. The second ECO round (`make top-eco-r2`), which
-would repair that path on its routed wire, stops in its own repair (RSZ-0074), so the flow's default is the
-first round (`TOP_VARIANT = eco`). The project's checks on toproute11 eco: the four-state reset simulation
-and the scan shift simulation pass, both layout reports pass, and flat timing fails on the same port path
-only. Release 1.0 waits for a clean `make signoff` that passes at both levels.
+The top's flow makes each repair on the parasitics that the next stage keeps (`runs/tmu_route.rst`,
+"Reworked flow"). The final power grid is built at the floorplan, the flow works to sign-off's 320 ps and
+92.16 fF from placement on, the tree balances the port registers and the partitions' clock pins, and the
+partition's views limit each data input to the 60 ps that their setup figures assume. The routed ECO
+repairs on the routed extraction, judges the nets that it makes by a placement estimate, and routes only
+those nets, step by step, in a session of its own that starts again after a DRT-1231 stop. A last stage
+swaps cells to their SLVT flavour on the routed database and extraction, which keeps every wire
+(`runs/tmu_route.rst`, "Threshold-voltage ECO on toproute11 eco (eco_vt)").
+
+What stays open is listed under Open items below: none of it is a sign-off miss.
 
 ### Cell count
 
@@ -113,7 +111,7 @@ The first plan counted about 118,000 placed cells, about 14,000 of them in the t
 synthesis at RTL freeze gave 30,038 a partition and 35,793 in the top (Specification, Main sizes and
 margins), about 169,000 placed in all once repair and the trees come in; nothing was padded or cut to meet
 the first figure. Measured: 4 x 30,743 in the partitions (route3) and 47,559 in the top's own logic
-(toproute11 eco, layout report), 170,531 in all. The top's own logic is about three times the first plan because the
+(toproute11 eco, eco_vt and release1, layout report), 170,531 in all. The top's own logic is about three times the first plan because the
 19-row result FIFO of each pipe (the credit round trip of a 17-cycle hit) and the 64-entry miss queue are
 kept in flip-flops with row clock gates, 9,568 registers in all, and the approved cells have no flip-flop
 with a load enable, so every held bit also takes a multiplexer. The routed count adds 3,901 hold buffers
@@ -164,14 +162,12 @@ and the clock tree to the 38,807 synthesised cells.
   pin access, since their M4 pin stubs can only be reached from the side they are drawn on
   (`runs/tmu_route.rst`). No fix of this cause is in the flow yet; the threshold-voltage ECO mends the one
   miss that it left on toproute11 without removing the detour (above).
-- Time: on the machine of toproute11 the stages took 48 minutes for the partition to its views (8
-  threads), 7.5 for its sign-off (beside the top's placement), 30 for the top up to its global route, 73 for
-  the top's detailed route (14 threads, 13.1 CPU hours; 3 hours 41 minutes and 39.6 CPU hours for the same
-  route on the earlier machine, toproute10), 4 for the final report and GDS, 59 for the first ECO round
-  with one DRT-1231 restart, about 29 for the top's sign-off (6 jobs, beside the second round) and about 25
-  for the project's checks (`runs/tmu_route.rst`, "Both levels rebuilt on a new machine (toproute11)").
-  They add up to about 4 hours 35 minutes, inside the 6 hours, but no single clean `make signoff` has been
-  timed yet, and `make signoff` now runs the partition's sign-off beside the top's build. The detailed
+- Time: the clean `make signoff` of release1 took 4 hours 43 minutes on this 15-core machine, inside the 6 hours:
+  52 minutes for the partition to its views (8 threads), 13 for its sign-off beside the top's build, 32 for
+  the top up to its global route, 76 for the top's detailed route (14 threads, 13.7 CPU hours), 5 for the
+  final report and GDS, 60 for the routed ECO with one DRT-1231 restart, 5 for the threshold-voltage ECO,
+  31 for the top's sign-off and 20 for the project's checks (`runs/tmu_route.rst`, "Release run
+  (release1)"). The detailed
   route's cost still lies in the spine: two thirds of toproute7's first pass went to the spine west of the
   staging SRAMs, where the cells stand at 64.7% density against the partition's 42.8%
   (`runs/tmu_droute_time.rst`), and from the fourth pass on the router works almost only in the 14 um strip
