@@ -311,6 +311,9 @@ Each channel is blended as C = PA (8 - w) + PB w, and converted to 8 bits:
 - red, green and blue: C is 0 to 3968, and the value is (C >> 4) + (C >> 9);
 - alpha: C is 0 to 1920, and the value is (C >> 3) + (C >> 7).
 
+This order is the TMU's definition. The Khronos Data Format Specification (PVRTC1 4bpp color modulation)
+converts Image A and B to 8 bits before the blend, and a texel channel can differ from that order by up to 2.
+
 Both conversions take the largest C to 255 (248 + 7 and 240 + 15). A punch-through texel with m = 2 has alpha 0
 and keeps the red, green and blue of the blend with w = 4.
 

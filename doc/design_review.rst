@@ -195,7 +195,7 @@ design as it stands, with a directed test or an analysis run.
        stalled would hold a sample whose bank outputs a fill could overwrite.
      - high
      - Already in the design. A beat is taken only with a result credit, which reserves a row in every result
-       FIFO (19 beats in flight), and stages 7 to 14 never stall, so a fill never meets a held sample.
+       FIFO, and stages 7 to 14 never stall, so a fill never meets a held sample.
      - Bench run ``misses``: one pipe waits 200 cycles while the others stream hits and take fills. Every
        result FIFO fills to 19 of 19 and every result is bit-exact. A FIFO one entry short fails the run.
    * - S2

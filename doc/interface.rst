@@ -233,9 +233,10 @@ Reset
 
 The TMU has one clock domain, so a reset of ``clk``'s domain resets the whole block except the pass-through
 stages. While ``rst_n`` is low, and until two edges after it rises, ``req_ready``, ``res_valid`` and
-``l1_req_valid`` are low and fills are dropped. Every sample, result, miss and outstanding L1 request is then
-discarded. After release every partition clears its tags in a 64-cycle walk, and ``req_ready`` rises when
-the walks have ended. The first beat offered in that cycle is taken and handled normally.
+``l1_req_valid`` are low and fills are dropped. A low pulse of any length, also one that spans no clock edge,
+resets the block. Every sample, result, miss and outstanding L1 request is then discarded. After release every
+partition clears its tags in a 64-cycle walk, and ``req_ready`` rises at the 72nd rising edge at which ``rst_n`` is
+high, so the first beat is taken at the 73rd and handled normally.
 
 Ordering and races
 ------------------

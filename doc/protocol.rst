@@ -433,10 +433,10 @@ the new descriptor. The configuration controller therefore starts the change in 
 Then no sample is in a partition before stage 7, no miss is in a partition or in the unit, the queue and the
 staging are empty, and every fill sent to a partition was on its port no later than t-1 and written no later than
 t+1. The controller writes the slot and pulses ``cfg_valid`` in a cycle C no earlier than t+1, so every walk reads
-its first set in C+1 or later, after every write. Requests stay blocked (``req_ready`` low) from the cycle after the
-configuration beat until every ``idle`` is high again, observed from C+2 on. A beat taken in the cycle right after
-the configuration beat waits in the request register and sees the new descriptor. No fill can reach a partition during the walk because
-the queue is empty and no sample is sent.
+its first set in C+1 or later, after every write. Requests stay blocked (``req_ready`` low) from the second cycle
+after the configuration beat until every ``idle`` is high again, observed from C+2 on. A beat taken in the cycle
+right after the configuration beat waits in the request register and sees the new descriptor. No fill can reach a
+partition during the walk because the queue is empty and no sample is sent.
 
 Samples ahead of the configuration beat complete with the old descriptor, since the descriptor fields travel with
 each sample from stage 2. Their results may still be in stages 7 to 14 and return in order. Samples after the beat

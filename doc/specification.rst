@@ -386,9 +386,10 @@ Main sizes and margins
    * - Hit latency
      - 17 cycles
      - Against 18. One cycle is left for a boundary register
-   * - Result credits (beats in flight)
-     - 19
-     - A credit is spent again 18 cycles after the ready decision that took it, for a 17-cycle hit, so 18
+   * - Result credits
+     - 19, for the beats between the request register and the result FIFO heads
+     - The result port and skid registers hold two more, so 21 beats are taken while ``res_ready`` is low.
+       A credit is spent again 18 cycles after the ready decision that took it, for a 17-cycle hit, so 18
        credits keep one beat a clock. The 19th leaves a cycle for a register on the long result route
    * - Input FIFO credits per pipe
      - 8
