@@ -30,9 +30,13 @@ set expected_macros [dict get {
   tmu_pipe {fakeram7_128x64 4 fakeram7_64x28 4}
 } $level]
 
-# Hold buffers are the instances that repair_timing -hold names hold<N>, and any delay cell. An ECO
-# that inserts its own under another name lists the names in LAYOUT_HOLD_NAMES (glob patterns).
-set hold_names [concat {hold[0-9]*} [setting LAYOUT_HOLD_NAMES ""]]
+# Hold buffers are any delay cell and the instances whose names match the glob patterns below, one
+# for each step of the flow that inserts hold buffers: repair_timing -hold names them hold<N> at both
+# levels, and the top's routed ECO (flow/tmu/eco.tcl, in every round and in the variants built on it)
+# names those it puts in front of the hold endpoints that the repair left hold_mend_<N>. A step that
+# inserts hold buffers under another name adds its pattern here. LAYOUT_HOLD_NAMES replaces the list,
+# for a probe; the report names the list it used and counts each pattern alone.
+set hold_names [setting LAYOUT_HOLD_NAMES {hold[0-9]* hold_mend_*}]
 set delay_cells {HB[0-9]*}
 
 set rows {}
@@ -246,6 +250,10 @@ set hold_area 0.0
 set tap_area 0.0
 set physical_area 0.0
 set hold_masters {}
+set hold_rules [dict create "delay cells $delay_cells" 0]
+foreach pattern $hold_names {
+  dict set hold_rules "named $pattern" 0
+}
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -269,13 +277,19 @@ foreach inst [$block getInsts] {
     incr slvt
     set slvt_area [expr {$slvt_area + $area}]
   }
-  set is_hold [string match $delay_cells [$master getName]]
-  foreach pattern $hold_names {
-    if {[string match $pattern [$inst getName]]} {
-      set is_hold 1
+  set rule ""
+  if {[string match $delay_cells [$master getName]]} {
+    set rule "delay cells $delay_cells"
+  } else {
+    foreach pattern $hold_names {
+      if {[string match $pattern [$inst getName]]} {
+        set rule "named $pattern"
+        break
+      }
     }
   }
-  if {$is_hold} {
+  if {$rule ne ""} {
+    dict incr hold_rules $rule
     incr hold
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters [$master getName]
@@ -296,6 +310,9 @@ figure "SLVT share of cell area (%)" [format %.2f [expr {100.0 * $slvt_area / $c
 set share [expr {100.0 * $hold_area / $cell_area}]
 figure "hold buffers" $hold
 figure "hold buffer share of cell area (%)" [format %.2f $share] "< $hold_limit_pct" [expr {$share < $hold_limit_pct ? "PASS" : "FAIL"}]
+dict for {rule count} $hold_rules {
+  figure "  hold buffers, $rule" $count
+}
 dict for {name count} $hold_masters {
   figure "  hold buffers $name" $count
 }
