@@ -420,6 +420,28 @@ with each corner's SPEF. Hold is at the fast corner.
      - 0 (router), DRC clean
      - 47,559 cells and 7,173.6 um2 at the top, the figures of toproute11 eco_vt
      - ``tmu_route.rst``, ``excerpts/tmu/release1_signoff.txt``, ``excerpts/tmu_pipe/release1_signoff.txt``
+   * - release1r
+     - tmu_pipe, tmu
+     - ``make signoff`` from a clean clone at 185990c on a new machine (the flow of release 1.0), then the
+       layout report of ec36f37 on its databases; SIGNOFF PASS at both levels (29 and 30 checks)
+     - partition +25.9 (func SS); top +20.8 (func SS), +111.4 (TT), +162.4 (FF)
+     - 0
+     - partition +8.6 (FF); top +5.2 (FF)
+     - none left (global route)
+     - 0 (router), DRC clean
+     - 47,559 cells, 7,173.6 um2; 3,901 hold buffers (3.96%), none from the ECO's mend step
+     - ``tmu_route.rst``, ``excerpts/tmu/release1r_layout_report.txt``
+   * - mendprobe
+     - tmu
+     - probe: the routed ECO's repair on release1r's base database with the mend floor at 8 ps, and the
+       layout report with and without ``hold_mend_*``
+     - not measured
+     - not measured
+     - not measured
+     - no route
+     - not run
+     - 47,625 cells; 66 mend buffers; 3,967 hold buffers counted against 3,901 before
+     - ``tmu_route.rst``, ``excerpts/tmu/mendprobe_layout_report.txt``
    * - toproute7 trial ECOs
      - tmu
      - incremental ECO on the toproute7 routed database, stopped in global and in detailed routing

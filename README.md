@@ -58,7 +58,7 @@ committed RTL, and top-level figures from the runs named.
 | Die aspect | 1.2:1 | 275.08 x 229.23 um, 1.200 | toproute4 |
 | Channel between partition columns | at most 12 um | 8.05 um | toproute4, layout report |
 | SLVT share of instances | at most 28% | 12.6% partition (route3), 4.8% top after its routed and threshold-voltage ECOs (toproute11 eco_vt, 2,279 of 47,559) | cell audit, layout report |
-| Hold buffers | under 10% of cell area | 1.92% partition (route3), 3.96% top after its routed ECO, 3,901 buffers (toproute11 eco and eco_vt) | layout report |
+| Hold buffers | under 10% of cell area | 1.92% partition, 1,125 buffers; 3.96% top after its routed and threshold-voltage ECOs, 3,901 buffers, all from `repair_timing -hold`, since the routed ECO's mend step (`hold_mend_*`, counted too) inserted none | release1r, layout report |
 | Withdrawn cells in any netlist | none | none | cell audit, every stage |
 | Scan chains, shift simulation | every chain passes | 4 of 4 in the final partition (route3); 20 of 20 through the top after its routed ECO, with the final partition, 7,224 shift cycles (toproute10 eco, toproute11 eco and eco_vt) | scan-sim |
 | Four-state reset simulation, control outputs known after reset | none unknown | none unknown on the RTL, on the final `tmu_pipe` netlist (route3) and on the top's netlist with four partitions (toproute7 eco4, toproute10 before its ECO, toproute10 eco, toproute11 eco and eco_vt), from an unknown power-up state and four random ones; six miss-queue state flops are proven 0 under reset and deposited | reset-sim |
@@ -91,8 +91,11 @@ which the run repeated exactly: both levels rebuilt, the routed ECO's first roun
 threshold-voltage ECO, which took the last port path from -20.7 to +20.8 ps of setup and its slew from
 358.2 to 319.5 ps against 320 ps. `signoff/pending` is empty. `make handoff` builds both levels' views
 from the released databases, and `make handoff-check` passes on them. The commits after 6c9da6f change
-records and documents only (`git diff --stat 6c9da6f` lists no file under `rtl/`, `flow/`, `constraints/`,
-`scripts/` other than the replay power generator, or `signoff/`), and the tag `v1.0` marks 6c9da6f.
+records, documents and the layout report's hold-buffer names only (`git diff --stat 6c9da6f` lists no file
+under `rtl/`, `flow/`, `constraints/` or `signoff/`, and under `scripts/` only the replay power generator and
+`layout_report.tcl`), and the tag `v1.0` marks 6c9da6f. Run release1r, the same `make signoff` from a clean
+clone of 185990c on a new machine, ended in SIGNOFF PASS at both levels with every recorded figure equal, in
+4 hours 31 minutes.
 
 The top's flow makes each repair on the parasitics that the next stage keeps (`runs/tmu_route.rst`,
 "Reworked flow"). The final power grid is built at the floorplan, the flow works to sign-off's 320 ps and
